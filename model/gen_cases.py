@@ -1,0 +1,488 @@
+#!/usr/bin/env python3
+import random
+import struct
+import sys
+from dataclasses import dataclass
+from fractions import Fraction
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from mxu_model import (BEATS, CONFIG_RESET, E4M3, E5M2, SIZE, fp8_decode, is_special, lanes,
+                       pack_a, pack_b, pack_c, product)
+
+CASES_DIR = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
+BLOCK_WORDS = 1288
+ALL_BEATS = 0xFFFFFFFF
+
+
+@dataclass
+class Case:
+    instr: int
+    a_beats: list
+    b_beats: list
+    c_beats: list
+    a_mask: int = ALL_BEATS
+    b_mask: int = ALL_BEATS
+    config0: int = CONFIG_RESET
+    config1: int = CONFIG_RESET
+
+    def expected(self, config):
+        return product(self.instr, self.a_beats, self.b_beats, self.c_beats, config,
+                       self.a_mask, self.b_mask)
+
+
+# VALUE HELPERS
+
+def fp32(value):
+    return struct.unpack('>I', struct.pack('>f', value))[0]
+
+
+def fp8(value, fmt):
+    """Byte of an exactly representable FP8 value, +0 for zero."""
+    for byte in range(256):
+        if not is_special(fp8_decode(byte, fmt)) and fp8_decode(byte, fmt) == Fraction(value):
+            return byte
+    raise ValueError(f'{value} is not exact in format {fmt}')
+
+
+def fp32_exact(value):
+    return Fraction(struct.unpack('>f', struct.pack('>f', float(value)))[0]) == value
+
+
+def zeros(rows, columns):
+    return [[0] * columns for _ in range(rows)]
+
+
+def filled(rows, columns, value):
+    return [[value] * columns for _ in range(rows)]
+
+
+def matrix_case(instr, a_matrix, b_matrix, c_matrix, **fields):
+    return Case(instr, pack_a(a_matrix), pack_b(b_matrix), pack_c(c_matrix), **fields)
+
+
+def random_fp8(rng, fmt, spread=2.5, zero_rate=0.05, subnormal_rate=0.02):
+    """Finite FP8 byte, exponent spread around 1.0, no NaN or infinity."""
+    sign = rng.getrandbits(1) << 7
+    draw = rng.random()
+    if draw < zero_rate:
+        return sign
+    mantissa_bits = 3 if fmt == E4M3 else 2
+    top = 15 if fmt == E4M3 else 30
+    bias = 7 if fmt == E4M3 else 15
+    mantissa = rng.getrandbits(mantissa_bits)
+    if draw < zero_rate + subnormal_rate:
+        exponent = 0
+        mantissa = mantissa or 1
+    else:
+        exponent = min(top, max(1, round(rng.gauss(bias, spread))))
+    if fmt == E4M3 and exponent == 15 and mantissa == 7:
+        mantissa = 6
+    return sign | (exponent << mantissa_bits) | mantissa
+
+
+def random_fp32(rng, spread=6.0):
+    value = rng.gauss(0, 1) * 2.0 ** round(rng.gauss(0, spread))
+    return fp32(value)
+
+
+def random_matrix(rng, rows, columns, fmt, **options):
+    return [[random_fp8(rng, fmt, **options) for _ in range(columns)] for _ in range(rows)]
+
+
+def random_c(rng, **options):
+    return [[random_fp32(rng, **options) for _ in range(SIZE)] for _ in range(SIZE)]
+
+
+def instr_word(a_format=E4M3, b_format=E4M3, bcast_size=0, bcast_block=0, b_pattern=0, reserved=0):
+    return (a_format | b_format << 1 | bcast_size << 2 | bcast_block << 4 | b_pattern << 7
+            | reserved << 10)
+
+
+# ARITHMETIC CASES
+
+def arith_cases():
+    rng = random.Random(0x41524954)
+    cases = []
+    e4m3_both = instr_word(E4M3, E4M3)
+    e5m2_both = instr_word(E5M2, E5M2)
+
+    # All ones, 32 products of 1.0
+    one = fp8(1, E4M3)
+    cases.append(matrix_case(e4m3_both, filled(16, 32, one), filled(32, 16, one), zeros(16, 16)))
+
+    # Single rounding per beat: 64 + 2^-18 + 2^-18 must give 64 + 2^-17
+    step0 = [0x01, 0x00, 0x01, 0x00]
+    a_matrix = [step0 + [0] * 28 for _ in range(16)]
+    b_matrix = [[step0[k]] * 16 if k < 4 else [0] * 16 for k in range(32)]
+    cases.append(matrix_case(e4m3_both, a_matrix, b_matrix, filled(16, 16, fp32(64.0))))
+
+    # Largest E5M2 products, 4 * 57344^2 exactly
+    a_matrix = [[0x7B] * 4 + [0] * 28 for _ in range(16)]
+    b_matrix = [[0x7B] * 16 if k < 4 else [0] * 16 for k in range(32)]
+    cases.append(matrix_case(e5m2_both, a_matrix, b_matrix, zeros(16, 16)))
+
+    # Same with signs from row and column bits, sums of -4 to +4 times 57344^2
+    a_matrix = [[0x7B | ((i >> k) & 1) << 7 for k in range(4)] + [0] * 28 for i in range(16)]
+    b_matrix = [[0x7B | ((j >> k) & 1) << 7 for j in range(16)] if k < 4 else [0] * 16
+                for k in range(32)]
+    cases.append(matrix_case(e5m2_both, a_matrix, b_matrix, zeros(16, 16)))
+
+    # FP8 subnormals in each format and mixed
+    for a_format, b_format, subnormal_rate in ((E4M3, E4M3, 0.5), (E5M2, E5M2, 0.5), (E4M3, E5M2, 0.3)):
+        a_matrix = random_matrix(rng, 16, 32, a_format, spread=3.0, zero_rate=0.15, subnormal_rate=subnormal_rate)
+        b_matrix = random_matrix(rng, 32, 16, b_format, spread=3.0, zero_rate=0.15, subnormal_rate=subnormal_rate)
+        c_matrix = [[fp32(rng.choice((1, -1)) * 2.0 ** rng.randint(-30, -8)) if rng.random() < 0.5 else 0
+                     for _ in range(16)] for _ in range(16)]
+        cases.append(matrix_case(instr_word(a_format, b_format), a_matrix, b_matrix, c_matrix))
+
+    cases.append(specials_in_a_and_c(rng))
+    cases.append(specials_in_b(rng))
+    cases.append(fp32_limits(rng))
+    cases.append(c_subnormal_flush(rng))
+    cases.append(signed_zeros())
+    cases.append(cancellation(rng))
+
+    # C passes through zero operands
+    cases.append(matrix_case(e4m3_both, zeros(16, 32), zeros(32, 16), filled(16, 16, fp32(1.0))))
+
+    # Distinct C per element, so D shows any row, column or pass swap
+    c_matrix = [[fp32(16 * i + j + 1 + (j + 1) / 64) for j in range(16)] for i in range(16)]
+    cases.append(matrix_case(e5m2_both, zeros(16, 32), zeros(32, 16), c_matrix))
+
+    cases.append(rounding_ties())
+    return cases
+
+
+def specials_in_a_and_c(rng):
+    """E5M2 infinities and NaNs from A and C, one behaviour per row."""
+    a_matrix = random_matrix(rng, 16, 32, E5M2, zero_rate=0.0)
+    b_matrix = random_matrix(rng, 32, 16, E5M2, zero_rate=0.0)
+    c_matrix = random_c(rng)
+
+    def positive():
+        return rng.choice((0x38, 0x3C, 0x41, 0x46))
+
+    # row 0: infinity times finite values of either sign
+    a_matrix[0][3] = 0x7C
+
+    # row 1: NaN input
+    a_matrix[1][5] = 0x7E
+
+    # row 2: infinity times zero in even columns
+    a_matrix[2][7] = 0xFC
+    for j in range(0, 16, 2):
+        b_matrix[7][j] = 0x80 if j % 4 else 0x00
+
+    # row 3: opposite infinities in one beat for columns 0 to 7
+    a_matrix[3][9] = 0x7C
+    a_matrix[3][10] = 0xFC
+    for j in range(16):
+        b_matrix[9][j] = positive()
+        b_matrix[10][j] = positive() | (0x80 if j >= 8 else 0)
+
+    # row 4: opposite infinities in k-steps 3 and 5 where B[21] is negative
+    a_matrix[4][12] = 0x7C
+    a_matrix[4][21] = 0x7C
+    for j in range(16):
+        b_matrix[12][j] = positive()
+        b_matrix[21][j] = positive() | (0x80 if j % 3 == 0 else 0)
+
+    # row 5: C infinities meet an infinite product in k-step 7
+    a_matrix[5][30] = 0x7C
+    for j in range(16):
+        c_matrix[5][j] = 0xFF800000 if j % 2 else 0x7F800000
+        b_matrix[30][j] = positive() | (0x80 if j >= 8 else 0)
+
+    # row 6: C NaNs of any payload, and C infinities with finite products
+    nan_payloads = (0x7F800001, 0xFFC00000, 0x7FFFFFFF, 0xFF800001, 0x7FC00000, 0xFFFFFFFF)
+    for j in range(16):
+        c_matrix[6][j] = nan_payloads[j % 6] if j < 12 else (0x7F800000 if j % 2 else 0xFF800000)
+
+    # row 9: negative NaN in the last beat of its pass
+    a_matrix[9][31] = 0xFF
+
+    # rows 12 and 13: scattered C infinities
+    for j in range(0, 16, 5):
+        c_matrix[12][j] = 0x7F800000
+        c_matrix[13][j + 1 if j < 15 else 0] = 0xFF800000
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, c_matrix)
+
+
+def specials_in_b(rng):
+    """E5M2 B specials by column, and E4M3 A NaNs by row."""
+    a_matrix = random_matrix(rng, 16, 32, E4M3, zero_rate=0.0)
+    b_matrix = random_matrix(rng, 32, 16, E5M2, zero_rate=0.0)
+
+    # E4M3 NaN of both signs
+    a_matrix[10][0] = 0x7F
+    a_matrix[11][20] = 0xFF
+
+    # column 4: infinity times zero in rows 0 to 3
+    b_matrix[2][4] = 0x7C
+    for i in range(4):
+        a_matrix[i][2] = 0x80 if i % 2 else 0x00
+
+    # column 9: NaN, column 13: negative infinity
+    b_matrix[17][9] = 0x7D
+    b_matrix[6][13] = 0xFC
+
+    # column 14: infinities of both signs in k-steps 2 and 6
+    b_matrix[8][14] = 0x7C
+    b_matrix[24][14] = 0xFC
+
+    # column 15: two infinities in one beat, signs from A
+    b_matrix[28][15] = 0x7C
+    b_matrix[29][15] = 0x7C
+    return matrix_case(instr_word(E4M3, E5M2), a_matrix, b_matrix, random_c(rng))
+
+
+def fp32_limits(rng):
+    """C at the ends of the FP32 range, with zero operands in rows 0 to 7."""
+    # A beat adds less than 2^34, so no sum can reach FP32 overflow or a result below
+    # 2^-126. These values check that the largest and smallest normals pass unchanged.
+    extremes = (0x7F7FFFFF, 0xFF7FFFFF, 0x7F7FFFFE, 0x7F000000, 0xFF000001, 0x00800000,
+                0x80800000, 0x00800001, 0x01000000, 0x80FFFFFF, 0x3F800000, 0x4F800000)
+    a_matrix = zeros(8, 32) + random_matrix(rng, 8, 32, E5M2, spread=6.0, zero_rate=0.0)
+    b_matrix = random_matrix(rng, 32, 16, E5M2, spread=6.0, zero_rate=0.0)
+    for i in range(8, 16):
+        a_matrix[i][i] = 0x7B
+        b_matrix[i][i] = 0x7B | (0x80 if i % 2 else 0)
+    c_matrix = [[extremes[(i + 5 * j) % len(extremes)] for j in range(16)] for i in range(16)]
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, c_matrix)
+
+
+def c_subnormal_flush(rng):
+    """FP32 subnormal C values, taken as zeros of their sign."""
+    subnormals = (0x00000001, 0x007FFFFF, 0x80000001, 0x80400000, 0x00400000, 0x807FFFFF,
+                  0x00000100, 0x80000002)
+    c_matrix = [[subnormals[(3 * i + j) % len(subnormals)] for j in range(16)] for i in range(16)]
+
+    # rows 0-7: -0 operands, rows 8-15: +0 in k 0-15 and values after
+    a_matrix = filled(8, 32, 0x80) + [[0x00] * 16 + [random_fp8(rng, E4M3, zero_rate=0.0) for _ in range(16)]
+                                      for _ in range(8)]
+
+    # columns 0-7: +0, columns 8-15: values
+    b_matrix = [[0x00] * 8 + [random_fp8(rng, E4M3, zero_rate=0.0) for _ in range(8)] for _ in range(32)]
+    return matrix_case(instr_word(E4M3, E4M3), a_matrix, b_matrix, c_matrix)
+
+
+def signed_zeros():
+    """Zero sums of -0 and +0 products against C of both zero signs."""
+    negative_rows = [i % 2 == 0 for i in range(16)]
+    negative_columns = [j % 2 == 1 for j in range(16)]
+    a_matrix = []
+    for i in range(16):
+        if i < 8:
+            a_matrix.append([0x80 if negative_rows[i] else 0x00] * 32)
+        else:
+            # one +0 product in k-step 5 spoils the -0 sum
+            row = [0x80 if negative_rows[i] else 0x00] * 32
+            row[20 + i % 4] ^= 0x80
+            a_matrix.append(row)
+    b_matrix = [[0x80 if negative_columns[j] else 0x00 for j in range(16)] for _ in range(32)]
+    c_matrix = [[0x80000000 if (i // 2 + j // 2) % 2 else 0x00000000 for j in range(16)] for i in range(16)]
+    return matrix_case(instr_word(E4M3, E4M3), a_matrix, b_matrix, c_matrix)
+
+
+def cancellation(rng):
+    """C set to minus the k-step 0 sum, exactly or off by a small amount."""
+    a_matrix = [[random_fp8(rng, E4M3, spread=1.0, zero_rate=0.0) for _ in range(4)] + [0] * 28
+                for _ in range(16)]
+    b_matrix = [[random_fp8(rng, E4M3, spread=1.0, zero_rate=0.0) for _ in range(16)] if k < 4
+                else [0] * 16 for k in range(32)]
+
+    # later k-steps add to rows 8-15 after the cancellation
+    for i in range(8, 16):
+        a_matrix[i][16 + i % 4] = random_fp8(rng, E4M3, zero_rate=0.0)
+    for k in range(16, 20):
+        b_matrix[k] = [random_fp8(rng, E4M3, zero_rate=0.0) for _ in range(16)]
+
+    c_matrix = zeros(16, 16)
+    for i in range(16):
+        for j in range(16):
+            total = sum(fp8_decode(a_matrix[i][k], E4M3) * fp8_decode(b_matrix[k][j], E4M3) for k in range(4))
+            offset = (0, Fraction(1, 1 << 12), -Fraction(1, 1 << 20), Fraction(3, 1 << 16))[(i + j) % 4]
+            if not fp32_exact(-total + offset):
+                offset = 0
+            assert fp32_exact(-total + offset)
+            c_matrix[i][j] = fp32(float(-total + offset))
+    return matrix_case(instr_word(E4M3, E4M3), a_matrix, b_matrix, c_matrix)
+
+
+def rounding_ties():
+    """The same small sum in every k-step against C near 1.0, so each beat rounds a tie or near tie."""
+    # products are A times 2^-12, ulp of 1.0 is 2^-23
+    row_products = (
+        [0x00, 0x00, 0x00, 0x00],  # 0
+        [0x08, 0x00, 0x00, 0x00],  # 2^-25
+        [0x0C, 0x00, 0x00, 0x00],  # 2^-24, half an ulp
+        [0x0C, 0x01, 0x00, 0x00],  # 2^-24 + 2^-28
+        [0x0C, 0x81, 0x00, 0x00],  # 2^-24 - 2^-28
+        [0x10, 0x0C, 0x00, 0x00],  # 1.5 ulp
+        [0x8C, 0x00, 0x00, 0x00],  # -2^-24
+        [0x8C, 0x88, 0x00, 0x00],  # -0.75 ulp
+        [0x0C, 0x0C, 0x8C, 0x00],  # 2^-24 from three products
+        [0x0C, 0x08, 0x04, 0x01],
+        [0x0C, 0x0C, 0x0C, 0x0C],  # 2 ulp
+        [0x8C, 0x8C, 0x8C, 0x0C],  # -1 ulp
+        [0x3C, 0x0C, 0x00, 0x00],  # 2^-12 + 2^-24
+        [0x01, 0x00, 0x00, 0x00],  # 2^-28
+        [0x0D, 0x00, 0x00, 0x00],  # 1.25 * 2^-24
+        [0x0E, 0x8D, 0x00, 0x00],  # 0.25 * 2^-24
+    )
+    a_matrix = [products * 8 for products in row_products]
+    b_matrix = filled(32, 16, 0x0C)
+    c_matrix = [[fp32((1 if i < 8 else -1) * (1 + j * 2.0 ** -23)) for j in range(16)] for i in range(16)]
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, c_matrix)
+
+
+# BROADCAST AND PERMUTATION CASES
+
+def bcast_cases():
+    rng = random.Random(0x42434153)
+    selections = [(0, 0), (0, 6)]
+    selections += [(1, block + 2 * rng.randrange(4)) for block in range(2)]
+    selections += [(2, block + 4 * rng.randrange(2)) for block in range(4)]
+    selections += [(3, block) for block in range(8)]
+    cases = []
+    for index, (bcast_size, bcast_block) in enumerate(selections):
+        formats = (index + index // 8) % 4
+        a_format, b_format = formats & 1, formats >> 1
+        instr = instr_word(a_format, b_format, bcast_size, bcast_block, index % 8)
+        cases.append(matrix_case(instr, random_matrix(rng, 16, 32, a_format),
+                                 random_matrix(rng, 32, 16, b_format), random_c(rng)))
+    return cases
+
+
+# RANDOM CASES
+
+def random_c_with_specials(rng, rate=0.03):
+    specials = (0x7FC00000, 0xFFC00001, 0x7F800000, 0xFF800000, 0x00000000, 0x80000000,
+                0x00000001, 0x803FFFFF)
+    return [[rng.choice(specials) if rng.random() < rate else random_fp32(rng) for _ in range(16)]
+            for _ in range(16)]
+
+
+def random_cases():
+    rng = random.Random(0x52414E44)
+    cases = []
+    for index in range(24):
+        a_format, b_format = rng.getrandbits(1), rng.getrandbits(1)
+        reserved = rng.getrandbits(22) if index % 2 else 0
+        instr = instr_word(a_format, b_format, rng.randrange(4), rng.randrange(8), rng.randrange(8), reserved)
+        cases.append(matrix_case(instr, random_matrix(rng, 16, 32, a_format),
+                                 random_matrix(rng, 32, 16, b_format), random_c_with_specials(rng)))
+    return cases
+
+
+# MISSING BEAT CASES
+
+def random_mask(rng, density):
+    return sum(1 << b for b in range(BEATS) if rng.random() < density)
+
+
+def gap_cases():
+    rng = random.Random(0x47415053)
+    masks = (
+        (random_mask(rng, 0.7) | 1, ALL_BEATS),
+        (ALL_BEATS, random_mask(rng, 0.7)),
+        (random_mask(rng, 0.5) | 1, random_mask(rng, 0.5)),
+        (ALL_BEATS, random_mask(rng, 0.8) & ~1),
+        (0x00000001, ALL_BEATS),
+        (ALL_BEATS, 0x00000000),
+    )
+    cases = []
+    for index, (a_mask, b_mask) in enumerate(masks):
+        a_format, b_format = index % 2, index // 2 % 2
+        instr = instr_word(a_format, b_format, index % 4, rng.randrange(8), rng.randrange(8))
+        c_matrix = random_c(rng)
+        if index == 5:
+            # a missing beat adds +0, so -0 C comes out +0
+            c_matrix = [[0x80000000 if (i + j) % 2 else c_matrix[i][j] for j in range(16)] for i in range(16)]
+        case = matrix_case(instr, random_matrix(rng, 16, 32, a_format), random_matrix(rng, 32, 16, b_format),
+                           c_matrix, a_mask=a_mask, b_mask=b_mask)
+
+        # beats that are not valid carry noise that must not be used
+        for b in range(BEATS):
+            if not (a_mask >> b) & 1:
+                case.a_beats[b] = rng.getrandbits(256)
+            if not (b_mask >> b) & 1:
+                case.b_beats[b] = rng.getrandbits(256)
+        cases.append(case)
+    return cases
+
+
+# CONFIGURATION CASES
+
+def finite_in_both(byte):
+    return byte - 0x08 if (byte & 0x7F) >= 0x7C else byte
+
+
+def config_cases():
+    rng = random.Random(0x434F4E46)
+    settings = (
+        (0x0000, E4M3, E4M3),
+        (0x001C, E4M3, E4M3),
+        (0x0014, E5M2, E4M3),
+        (0x0001, E5M2, E5M2),
+        (0x0002, E4M3, E5M2),
+        (0x000F, E4M3, E5M2),
+        (0x0017, E5M2, E4M3),
+        (0x0000, E5M2, E5M2),
+    )
+    cases = []
+    for config1, a_format, b_format in settings:
+        instr = instr_word(a_format, b_format, rng.randrange(1, 4), rng.randrange(8), rng.randrange(1, 8))
+        a_matrix = [[finite_in_both(byte) for byte in row] for row in random_matrix(rng, 16, 32, a_format)]
+        b_matrix = [[finite_in_both(byte) for byte in row] for row in random_matrix(rng, 32, 16, b_format)]
+        cases.append(matrix_case(instr, a_matrix, b_matrix, random_c(rng), config1=config1))
+    return cases
+
+
+# FILE FORMAT
+
+def case_words(case):
+    words = [case.instr, case.a_mask, case.b_mask, case.config0, case.config1, 0, 0, 0]
+    expected0 = case.expected(case.config0)
+    expected1 = expected0 if case.config1 == case.config0 else case.expected(case.config1)
+    assert (expected1 == expected0) == (case.config1 == case.config0)
+    for beats in (case.a_beats, case.b_beats, case.c_beats, expected0, expected1):
+        assert len(beats) == BEATS
+        for beat in beats:
+            words.extend(lanes(beat))
+    assert len(words) == BLOCK_WORDS
+    return words
+
+
+def render(cases):
+    words = [len(cases)]
+    for case in cases:
+        words.extend(case_words(case))
+    return ''.join(f'{word:08x}\n' for word in words)
+
+
+GENERATORS = {
+    'arith.hex': arith_cases,
+    'bcast.hex': bcast_cases,
+    'random.hex': random_cases,
+    'gaps.hex': gap_cases,
+    'config.hex': config_cases,
+}
+
+
+def generate(names=None):
+    return {name: render(GENERATORS[name]()) for name in (names or GENERATORS)}
+
+
+def main():
+    names = sys.argv[1:] or None
+    CASES_DIR.mkdir(parents=True, exist_ok=True)
+    for name, text in generate(names).items():
+        (CASES_DIR / name).write_text(text)
+        print(f'{name}: {int(text.split(None, 1)[0], 16)} products')
+
+
+if __name__ == '__main__':
+    main()
