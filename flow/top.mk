@@ -1,0 +1,76 @@
+include tools/tools.mk
+
+# The PDK settings and the tile's build folder come from flow/tile.mk, which must be included first.
+ifndef ASAP7_LEFS
+$(error flow/top.mk needs the PDK settings of flow/tile.mk)
+endif
+
+# TOP SOURCES AND SETTINGS
+PYTHON ?= python3
+TOP_BUILD = build/mxu
+TOP_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/mxu.json'))['files']))")
+TOP_FUNC_SDC = constraints/mxu_func.sdc
+TOP_SEED ?= 1
+
+# The tile is a black box in synthesis and a fixed macro in layout. Its Liberty is optional until the tile is routed.
+TILE_LEF ?= $(TILE_BUILD)/mxu_tile.lef
+TILE_LIBERTY ?=
+
+TOP_SCRIPTS_FLOORPLAN = flow/top/floorplan.tcl flow/top/tiles.tcl flow/top/pins.tcl flow/top/pdn.tcl \
+  flow/common/read_libraries.tcl flow/common/scan_swap.tcl
+TOP_SCRIPTS_PLACE = flow/top/place.tcl flow/common/read_libraries.tcl flow/common/scan_stitch.tcl \
+  flow/common/checks.tcl
+
+TOP_ENV = PNR_LEF="$(ASAP7_LEFS) $(TILE_LEF)" PNR_LIBERTY="$(ASAP7_SS_LIBS) $(TILE_LIBERTY)" \
+  PNR_DONT_USE="$(ASAP7_DONT_USE)" PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_FUNC_SDC) \
+  TOP_SEED=$(TOP_SEED) TILE_LIBERTY="$(TILE_LIBERTY)"
+
+.PHONY: top-synth top-floorplan top-place top-picture top-early top-clean
+
+top-synth: $(TOP_BUILD)/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png
+top-picture: $(TOP_BUILD)/3_place.png
+
+# SYNTHESIS
+$(TOP_BUILD)/stamps/synth: $(TOP_SOURCES) $(TOP_FUNC_SDC) $(SYNTH_SCRIPT) $(TOOL_VERSIONS) FORCE
+	@flow/stamp.sh $@ -v "$(ASAP7_SS_LIBS) $(ASAP7_DONT_USE)" $(filter-out FORCE,$^)
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	SYNTH_TOP=mxu SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_INCLUDES=rtl SYNTH_BLACKBOXES=mxu_tile \
+	SYNTH_LIBERTY="$(ASAP7_SS_LIBS)" SYNTH_LEF="$(ASAP7_LEFS)" SYNTH_DONT_USE="$(ASAP7_DONT_USE)" \
+	SYNTH_RC=$(PLATFORM_DIR)/setRC.tcl SYNTH_SDC=$(TOP_FUNC_SDC) SYNTH_THREADS=$(TOOL_THREADS) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_BUILD)/reports \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(TOP_BUILD)/logs/1_synth.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
+
+# FLOORPLAN
+$(TOP_BUILD)/stamps/floorplan: $(TOP_BUILD)/1_synth.v $(TILE_LEF) $(TOP_FUNC_SDC) $(TOP_SCRIPTS_FLOORPLAN) FORCE
+	@flow/stamp.sh $@ -v "$(TILE_LIBERTY)" $(filter-out FORCE,$^)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	$(TOP_ENV) $(PNR) flow/top/floorplan.tcl > $(TOP_BUILD)/logs/2_floorplan.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/2_floorplan.log; exit 1; }
+
+# PLACEMENT
+$(TOP_BUILD)/stamps/place: $(TOP_BUILD)/2_floorplan.odb $(TOP_FUNC_SDC) $(TOP_SCRIPTS_PLACE) FORCE
+	@flow/stamp.sh $@ -v "$(TOP_SEED) $(TILE_LIBERTY)" $(filter-out FORCE,$^)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place
+	$(TOP_ENV) $(PNR) flow/top/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/3_place.log; exit 1; }
+
+$(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PNR_LEF="$(ASAP7_LEFS) $(TILE_LEF)" PICTURE_DEF=$(TOP_BUILD)/3_place.def PICTURE=$@ \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/top/picture.tcl \
+	  > $(TOP_BUILD)/logs/3_place_picture.log 2>&1
+
+# EARLY SIGN-OFF
+top-early: $(TOP_BUILD)/3_place.odb
+	signoff run signoff/mxu.toml --early $(TOP_BUILD)/3_place.def
+
+top-clean:
+	rm -rf $(TOP_BUILD)/stamps $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/*.odb \
+	  $(TOP_BUILD)/*.def $(TOP_BUILD)/*.v $(TOP_BUILD)/*.png
