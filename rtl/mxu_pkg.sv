@@ -2,7 +2,7 @@
 package mxu_pkg;
 
   // DOT DEPTH
-  localparam int DOT_DEPTH = 4;
+  localparam int DOT_DEPTH = 2;
 
   // ARRAY
   localparam int ROWS = 8;
