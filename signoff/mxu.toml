@@ -1,0 +1,53 @@
+include = "signoff/mxu.limits.toml"
+design = "designs/mxu.json"
+patience = 4
+
+[files]
+synth = "build/mxu/1_synth.v"
+def = "build/mxu/final.def"
+gds = "build/mxu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mxu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mxu_shift.sdc"]
+
+[[macro]]
+name = "mxu_tile"
+lef = "build/mxu_tile/views/mxu_tile.lef"
+gds = "build/mxu_tile/final.gds"
+lib = { slow = "build/mxu_tile/views/mxu_tile_SS.lib", typical = "build/mxu_tile/views/mxu_tile_TT.lib", fast = "build/mxu_tile/views/mxu_tile_FF.lib" }
+report = "build/signoff/mxu_tile/report.json"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside pins, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the pin resets straight through in scan shift"
+
+# CONFIG TRANSFER
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request", "u_decode.config_acknowledge"]
+reason = "four-phase request and acknowledge of the CONFIG transfer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_word*"]
+reason = "held CONFIG word, loaded by the core only while the synchronized request is high"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
