@@ -16,7 +16,7 @@ TOOL_THREADS ?= 4
 SYNTH = $(SYNTH_TOOL)
 SYNTH_SCRIPT = tools/synth.tcl
 PNR = $(PNR_TOOL) -no_init -no_splash -threads $(TOOL_THREADS) -exit
-SIM_RUN = $(SIM_TOOL) sim
+SIM_RUN = $(SIM_TOOL) sim --threads 3 --build-threads 3
 EQUIV = $(EQUIV_TOOL)
 
 # VERSION CHECK
