@@ -184,20 +184,24 @@ the reset:
 
 * no product is in progress, and the next ``a_valid`` starts a product;
 * the C beat count is 0;
-* no D beat of a product that had not finished draining before ``rst_n`` fell
-  leaves the block, and ``d_valid`` stays 0 until the first D beat of the
-  first product after the reset;
+* ``d_valid`` is 0 from the first rising edge of ``clk`` after ``rst_n``
+  falls, so no D beat of a product that had not finished draining leaves the
+  block after that edge (the beat at the ports when ``rst_n`` falls stays
+  there until the edge), and ``d_valid`` stays 0 until the first D beat of
+  the first product after the reset;
 * the active configuration is the reset value of ``CONFIG``, unless a CONFIG
   transfer was in progress, in which case the core loads the ring's held word
-  right after the reset.
+  right after the reset. Otherwise the ring's ``CONFIG`` keeps a written value
+  that the core no longer uses, and software writes ``CONFIG`` again after a
+  core reset.
 
 Ring reset
 ~~~~~~~~~~
 
 If ``ring_rst_n`` rises between rising edges R0 and R1 of ``ring_clk``, the
 first flit taken is the one at ``ring_in`` at edge R3. Flits in the ring node
-are lost, and ``ring_out_valid`` is 0 until a flit taken after the reset
-leaves. The ring's ``CONFIG`` returns to 0x0003, and once any transfer in
+are lost. ``ring_out_valid`` is 0 from the first rising edge of ``ring_clk``
+after ``ring_rst_n`` falls until a flit taken after the reset leaves. The ring's ``CONFIG`` returns to 0x0003, and once any transfer in
 progress has finished the ring sends that value to the core, which loads it at
 its next product boundary. A transfer that the reset interrupted may or may
 not take effect before that, so the core ends with the reset value either way.
@@ -254,8 +258,8 @@ CONFIG write while products run                        The core loads the word w
 CONFIG write while STATUS[0] is 1                      Dropped. STATUS[1] is set and stays set until a write is taken.
 Read of CONFIG during a transfer                       Returns the ring's held word, the new value.
 STATUS[0]                                              1 from the write until the acknowledge has come back and been
-                                                       released, and for the few ring cycles of the resend after a
-                                                       ring reset.
+                                                       released, and from the release of ``ring_rst_n`` until the
+                                                       resend of the reset value is acknowledged.
 Operand or C beat in the cycles of a core reset        Ignored (see Core reset).
 C beats of the next product during the current one     Taken. They land in staging registers only inside their bounds.
 ``a_valid`` between beat cycles at depth 2             Ignored with its data.
