@@ -1,0 +1,47 @@
+source checks/timing_design.tcl
+
+# BOUNDARY PATHS
+# A path into a tile is keyed by the tile's input pin, where the model's check sits. A path out of a tile is
+# keyed by the output pin and its endpoint in the top, and one that ends in another tile is left to that
+# tile's input pin, so that no hop is counted twice.
+set delay $::env(TIMING_DELAY)
+set flat [expr {$::env(TIMING_VIEW) eq "flat"}]
+set file [open $::env(TIMING_OUT) w]
+set pins 0
+
+foreach tile $tiles {
+  foreach pin [get_pins $tile/*] {
+    set name [get_full_name $pin]
+    if {$name eq "$tile/clk"} {
+      continue
+    }
+    incr pins
+    if {[get_property $pin direction] eq "input"} {
+      if {$flat} {
+        set ends [find_timing_paths -through $pin -path_delay $delay]
+      } else {
+        set ends [find_timing_paths -to $pin -path_delay $delay]
+      }
+      foreach end $ends {
+        puts $file [join [list path $name [get_full_name [get_property $end startpoint]] \
+          [get_full_name [get_property $end endpoint]] [get_property $end slack]] \t]
+      }
+      continue
+    }
+    set ends [find_timing_paths -through $pin -path_delay $delay -group_path_count 10000 -endpoint_path_count 1]
+    foreach end $ends {
+      set endpoint [get_full_name [get_property $end endpoint]]
+      if {[regexp {^u_tile_\d+_\d+/} $endpoint]} {
+        continue
+      }
+      puts $file [join [list path "$name>$endpoint" [get_full_name [get_property $end startpoint]] \
+        $endpoint [get_property $end slack]] \t]
+    }
+  }
+}
+puts $file "pins\t$pins"
+foreach name $unannotated {
+  puts $file "unannotated\t$name"
+}
+close $file
+puts "flat_timing: $::env(TIMING_VIEW) view, $pins tile pins searched"
