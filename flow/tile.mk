@@ -11,15 +11,19 @@ asap7_corner = $(foreach vt,$(ASAP7_VTS),\
   $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 ASAP7_SS_LIBS = $(call asap7_corner,SS)
+ASAP7_TT_LIBS = $(call asap7_corner,TT)
 ASAP7_FF_LIBS = $(call asap7_corner,FF)
 ASAP7_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 ASAP7_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 ASAP7_LEFS = $(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS)
+ASAP7_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ASAP7_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # DFFHQx4 has no scan twin, and the scan flops are put in by the layout flow.
 ASAP7_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 
 # TILE SOURCES AND SETTINGS
@@ -40,19 +44,34 @@ TILE_SCRIPTS_FLOORPLAN = flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/po
 TILE_SCRIPTS_PLACE = flow/tile/place.tcl flow/common/read_libraries.tcl flow/common/scan_stitch.tcl \
   flow/common/checks.tcl
 
+TILE_VIEWS = $(foreach corner,SS TT FF,$(TILE_BUILD)/views/mxu_tile_$(corner).lib) \
+  $(TILE_BUILD)/views/mxu_tile.lef
+TILE_SCRIPTS_BACK = flow/common/read_corners.tcl flow/common/checks.tcl flow/tile/latency.tcl flow/tile/reports.tcl
+
 TILE_ENV = PNR_LEF="$(ASAP7_LEFS)" PNR_LIBERTY="$(ASAP7_SS_LIBS)" PNR_DONT_USE="$(ASAP7_DONT_USE)" \
   PLATFORM_DIR=$(PLATFORM_DIR) TILE_BUILD=$(TILE_BUILD) TILE_SDC=$(TILE_FUNC_SDC) TILE_SIDE=$(TILE_SIDE) \
   TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_GROWTH=$(TILE_GROWTH) TILE_SEED=$(TILE_SEED)
+
+# Stages after placement time the slow and the fast corner together.
+PNR_HOOKS ?= tools/pnr_hooks.tcl
+TILE_CORNER_ENV = $(TILE_ENV) PNR_HOOKS=$(PNR_HOOKS) PNR_CORNERS="SS FF" PNR_LIBERTY_SS="$(ASAP7_SS_LIBS)" \
+  PNR_LIBERTY_TT="$(ASAP7_TT_LIBS)" PNR_LIBERTY_FF="$(ASAP7_FF_LIBS)"
 
 # A stage that fails after writing its database must not leave it to pass as up to date.
 .DELETE_ON_ERROR:
 
 .PHONY: tile-synth tile-floorplan tile-place tile-abstract tile-ci tile-clean
+.PHONY: tile-cts tile-route tile-final tile-gds tile-views tile-latency
 
 tile-synth: $(TILE_BUILD)/1_synth.v
 tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 tile-place: $(TILE_BUILD)/3_place.odb $(TILE_BUILD)/3_place.png
 tile-abstract: $(TILE_BUILD)/mxu_tile.lef
+tile-cts: $(TILE_BUILD)/4_cts.odb
+tile-route: $(TILE_BUILD)/5_route.odb
+tile-final: $(TILE_BUILD)/6_final.odb
+tile-gds: $(TILE_BUILD)/final.gds
+tile-views: $(TILE_VIEWS)
 
 # SYNTHESIS
 $(TILE_BUILD)/stamps/synth: $(TILE_SOURCES) $(TILE_FUNC_SDC) $(SYNTH_SCRIPT) $(TOOL_VERSIONS) FORCE
@@ -92,6 +111,54 @@ $(TILE_BUILD)/3_place.png: $(TILE_BUILD)/3_place.odb flow/common/picture.tcl
 	  $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/common/picture.tcl \
 	  > $(TILE_BUILD)/logs/3_place_picture.log 2>&1
 
+# CLOCK TREE
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_FUNC_SDC) flow/tile/cts.tcl $(TILE_SCRIPTS_BACK) $(PNR_HOOKS)
+	@echo "clock tree: $@"
+	@$(TILE_CORNER_ENV) $(PNR) flow/tile/cts.tcl > $(TILE_BUILD)/logs/4_cts.log 2>&1 \
+	  || { tail -n 20 $(TILE_BUILD)/logs/4_cts.log; exit 1; }
+
+# ROUTING
+$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/4_cts.odb $(TILE_FUNC_SDC) flow/tile/route.tcl $(TILE_SCRIPTS_BACK)
+	@echo "routing: $@"
+	@$(TILE_CORNER_ENV) $(PNR) flow/tile/route.tcl > $(TILE_BUILD)/logs/5_route.log 2>&1 \
+	  || { tail -n 20 $(TILE_BUILD)/logs/5_route.log; exit 1; }
+
+# FILL AND FINAL DATABASE
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb flow/tile/final.tcl $(TILE_SCRIPTS_BACK)
+	@echo "final: $@"
+	@$(TILE_CORNER_ENV) $(PNR) flow/tile/final.tcl > $(TILE_BUILD)/logs/6_final.log 2>&1 \
+	  || { tail -n 20 $(TILE_BUILD)/logs/6_final.log; exit 1; }
+
+$(TILE_BUILD)/final.def: $(TILE_BUILD)/6_final.odb
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def flow/tile/merge_gds.py
+	@echo "GDS: $@"
+	@$(KLAYOUT) -zz -r flow/tile/merge_gds.py -rd def_file=$< -rd lef_files="$(ASAP7_LEFS)" \
+	  -rd gds_files="$(ASAP7_GDS)" -rd tech_file=$(ASAP7_LAYER_MAP) -rd top=mxu_tile -rd out=$@ \
+	  > $(TILE_BUILD)/logs/6_gds.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
+
+# CLOCK LATENCY
+# The routed tile's latency window at SS, from extracted wires.
+tile-latency: $(TILE_BUILD)/6_final.odb
+	@$(TILE_CORNER_ENV) PNR_CORNERS=SS TILE_LATENCY_DB=$< $(PNR) flow/tile/latency_check.tcl \
+	  > $(TILE_BUILD)/logs/latency.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/latency.log; exit 1; }
+	@grep '^latency' $(TILE_BUILD)/logs/latency.log
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, since a session with several corners
+# gives every model the slow corner's clock-to-output delays.
+$(TILE_BUILD)/views/mxu_tile_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_FUNC_SDC) flow/tile/views.tcl flow/common/read_corners.tcl
+	@echo "timing view: $@"
+	@mkdir -p $(@D)
+	@$(TILE_CORNER_ENV) PNR_CORNERS=$* $(PNR) flow/tile/views.tcl > $(TILE_BUILD)/logs/views_$*.log 2>&1 \
+	  || { tail -n 20 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
+
+$(TILE_BUILD)/views/mxu_tile.lef: $(TILE_BUILD)/6_final.odb flow/tile/abstract.tcl
+	@echo "abstract: $@"
+	@mkdir -p $(@D)
+	@$(TILE_ENV) TILE_ABSTRACT_DB=$< TILE_ABSTRACT_LEF=$@ $(PNR) flow/tile/abstract.tcl \
+	  > $(TILE_BUILD)/logs/views_lef.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/views_lef.log; exit 1; }
+
 # CONTINUOUS INTEGRATION
 # Global placement with the chains stitched and the cells legalized, then the early sign-off of the constraints and taps.
 $(TILE_BUILD)/3_global.def: $(TILE_BUILD)/stamps/place
@@ -110,4 +177,5 @@ $(TILE_BUILD)/mxu_tile.lef: $(TILE_BUILD)/2_floorplan.odb flow/tile/abstract.tcl
 
 tile-clean:
 	rm -rf $(TILE_BUILD)/stamps $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/*.odb \
-	  $(TILE_BUILD)/*.def $(TILE_BUILD)/*.v $(TILE_BUILD)/*.lef $(TILE_BUILD)/*.png
+	  $(TILE_BUILD)/*.def $(TILE_BUILD)/*.v $(TILE_BUILD)/*.lef $(TILE_BUILD)/*.png $(TILE_BUILD)/*.gds \
+	  $(TILE_BUILD)/views

@@ -1,6 +1,9 @@
 source flow/common/read_libraries.tcl
 read_db $::env(TILE_ABSTRACT_DB)
 set lef $::env(TILE_BUILD)/mxu_tile.lef
+if {[info exists ::env(TILE_ABSTRACT_LEF)]} {
+  set lef $::env(TILE_ABSTRACT_LEF)
+}
 
 # Every layer of the tile is blocked over its whole area, so the top routes across it on M6 and above only.
 write_abstract_lef -bloat_occupied_layers $lef
