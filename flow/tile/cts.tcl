@@ -26,9 +26,10 @@ clock_window SS 0 1000 1000 $build/reports/4_cts_tree.rpt
 
 # ROOT DELAY
 # The balanced tree alone reaches the registers well before the window of the tile's clock pin. Buffers are
-# chained between the pin and the root until the mean arrival at SS is nearest the middle of the window,
-# and the last one is then sized to trim the rest.
-set target 264.0
+# chained between the pin and the root until the mean arrival at SS is nearest the target, and the last
+# one is then sized to trim the rest. The target sits 5 ps below the middle of the window because the
+# top's clock slew at the tile pin is slower than this level's driver and adds a few ps in place.
+set target 255.0
 set block [ord::get_db_block]
 set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \

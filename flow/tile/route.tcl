@@ -44,6 +44,11 @@ write_db $build/5_route.odb
 write_def $build/5_route.def
 
 # REPORTS
+# Cut resistances of the platform's RC settings (ohms a cut); the technology LEF gives none, and
+# extraction would otherwise take every via as a short.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/5_route.spef
 read_spef $build/5_route.spef

@@ -25,6 +25,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 
 # PARASITICS
+# Cut resistances of the platform's RC settings (ohms a cut); the technology LEF gives none, and
+# extraction would otherwise take every via as a short.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $views/mxu_tile_$corner.spef
 read_spef $views/mxu_tile_$corner.spef
