@@ -1,0 +1,68 @@
+SHELL = /bin/bash
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/tile.mk
+include flow/top.mk
+include checks/checks.mk
+include checks/timing.mk
+
+RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/mxu.json'))['files']))")
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('designs/mxu.json'))['bench']['plusargs']))")
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: all model-test cases sim sim-depth4 bench mutants early ci signoff signoff-tile signoff-top clean
+
+all: tile-views top-final
+
+# MODEL
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# SIMULATION
+sim: $(addprefix build/sim/,$(addsuffix .log,$(BENCH_RUNS)))
+	@failed=$$(grep -L "^BENCH PASS" $^); \
+	if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi; echo "every bench run passes"
+
+build/sim/%.log: $(RTL_FILES) tb/mxu_tb.sv $(wildcard tests/cases/*.hex)
+	@mkdir -p $(@D)
+	-$(SIM_RUN) $(RTL_FILES) tb/mxu_tb.sv -v $(CELL_MODELS) --top mxu_tb +test=$* > $@ 2>&1
+	@tail -n 1 $@
+
+# The R1 cases again with the package at depth 4, in a copy of the RTL.
+sim-depth4:
+	rm -rf build/depth4 && mkdir -p build/depth4/rtl
+	cp $(RTL_FILES) build/depth4/rtl/
+	sed -i 's/DOT_DEPTH = 2;/DOT_DEPTH = 4;/' build/depth4/rtl/mxu_pkg.sv
+	grep -q "DOT_DEPTH = 4;" build/depth4/rtl/mxu_pkg.sv
+	-$(SIM_RUN) $(addprefix build/depth4/rtl/,$(notdir $(RTL_FILES))) tb/mxu_tb.sv -v $(CELL_MODELS) \
+	  --top mxu_tb +test=arith > build/depth4/arith.log 2>&1
+	@tail -n 1 build/depth4/arith.log
+	@tail -n 1 build/depth4/arith.log | grep -q "^BENCH PASS"
+
+# SIGN-OFF
+bench:
+	signoff run signoff/mxu_tile.toml --only lock,design,bench --out build/signoff/bench_tile
+	signoff run signoff/mxu.toml --only lock,design,bench --out build/signoff/bench_top
+
+mutants:
+	signoff run signoff/mxu.toml --only mutants --out build/signoff/mutants_top
+
+early: tile-ci top-place
+	signoff run signoff/mxu.toml --early $(TOP_BUILD)/3_place.def --out build/signoff/early_top
+
+ci: model-test reset-xcheck bench mutants early floorplan-check
+
+signoff-tile: tile-views tile-gds
+	signoff run signoff/mxu_tile.toml
+
+signoff-top: top-final
+	signoff run signoff/mxu.toml
+
+signoff: signoff-tile signoff-top scan-shift reset-xcheck tile-latency timing-checks
+
+clean:
+	rm -rf build/*
