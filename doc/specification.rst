@@ -306,3 +306,112 @@ reset straight through, so resets are controlled from the pins during test.
 Reset synchronizer flops are not on the chains. ASAP7's scan flops have only an
 inverted output, so a chain may invert, and the shift check derives each
 chain's inversion from the netlist.
+
+Floorplan
+---------
+
+The tile side follows from the synthesized area. The routed tile holds 4,560
+um2 of cells (31,473 cells, 5,068 flops), and at 58% that needs a core of
+about 7,860 um2. The side is the multiple of 2.16 um whose predicted
+utilization lies nearest 58%, which gives 88.56 um (59.2% routed). A multiple
+of 2.16 um is a whole number of rows (0.27 um), of M4 tracks (0.048 um) and of
+sites and M5 tracks in x, so a tile placed on that grid has every pin on a
+track of the top.
+
+The top is an L. The array is 4 x 4 tiles with 10.8 um channels, so the tile
+pitch is 99.36 um and the array is 386.64 um square. It sits at (30.24,
+146.88), and the strips around it keep fixed widths, so the outline follows
+the tile:
+
+==================  ==========================  ======================================================
+region              extent (um)                 contents
+==================  ==========================  ======================================================
+die                 424.656 x 561.6             bounding box of the L
+west strip          x 0 to 30.24                A and instruction pins, input registers, decoder, broadcast, west skew, reset, scan inputs
+north strip         y 533.52 to 561.6           B pins, input registers, permutation, north skew, ``clk`` and ring inputs
+array               x 30.24 to 416.88,          16 tiles ``u_tile_R_C`` in R0, tile (R, C) at
+                    y 146.88 to 533.52          (30.24 + 99.36 C, 146.88 + 99.36 (3 - R))
+C band              y 131.76 to 146.88          C feed registers under each column
+south strip         x 0 to 317.52, y 0 to 146.88  drain, D pins on the notch's west-facing edge, ``ring_out``
+east margin         x 416.88 to 424.656         scan outputs of the array chains
+notch               x 317.52 to 424.656,        blocked for placement and routing on every layer; C pins on its
+                    y 0 to 131.76               north-facing edge, D pins on its west-facing edge
+==================  ==========================  ======================================================
+
+The notch is 25.2% of the die's width and 23.5% of its height, and its west
+edge is the east edge of tile column 2, so tile column 3 overhangs it. The D
+values of columns 6 and 7 therefore run west along the C band to the drain.
+Channels hold no logic. Only the clock tree's buffers at the center crossing
+and the four quadrant-center crossings, taps and fill may stand in them.
+
+Hop budgets
+-----------
+
+A hop is a register, its output buffer, the tile's output pin, 10.8 um of
+channel, the next tile's input pin, its input buffer, the hold mux and the
+capturing register. On the placed tile the launching side takes at most 230 ps
+at SS (the clock-to-output of a flop with only an inverted output, its
+inverter and the output buffer) and the capturing side at most 333 ps plus
+42 ps of setup, and the channel under 10 ps. That is 615 ps of the 861.9 ps
+left after the 27 ps setup uncertainty. The tile's port budgets split the
+period so that a neighbour meeting its output budget also meets this tile's
+input budget: output -max 560 ps and input -max 320 ps, whose sum exceeds
+861.9 ps by 18 ps. The -min budgets are 0, so hop hold is repaired inside the
+capturing tile.
+
+Clocking
+--------
+
+``clk`` enters on the north edge above the array's center. The top's tree is
+an H-tree to the array's center, then to the four quadrant centers, then to
+the sixteen tile clock pins, with buffers only at the center crossing and the
+four quadrant-center crossings of the channels, and trunk wires on M6 and M7
+at double width and spacing. The top's own registers hang on a separate
+branch, balanced to the tiles' mean sink arrival. Each tile has one tree from
+its center pin, with a chain of root buffers that sets its latency.
+
+========================================  ====================  =======================================
+figure (SS)                               limit                 plan
+========================================  ====================  =======================================
+tile pin to every tile register           220 to 300 ps,        244 to 255 ps nominal, derated
+                                          early and late with   224 to 276 ps under the tile's own
+                                          5% derate             driver
+skew inside a tile                        at most 80 ps         52 ps derated spread
+``clk`` to every sink in the block        at most 590 ps        about 550 ps
+skew across the block                     at most 100 ps        tile pins matched within 15 ps
+========================================  ====================  =======================================
+
+The window applies to register clock pins. The tile's 80 clock gates sit one
+gate delay ahead of the registers behind them (150 to 209 ps derated) and are
+reported apart. The slew at a tile's clock pin in the top is slower than under
+the tile's own driver and adds up to about 18 ps in place, which is why the
+tile aims 5 ps below the middle of its window.
+
+Power
+-----
+
+The tile has M1 and M2 followpin rails joined straight to M5 straps every
+2.16 um, and its M5 straps are its power pins. The top has M1 and M2 rails
+with M5 straps in the strips, M6 and M7 straps over the whole die that drop
+onto the tiles' M5 straps, and M8 and M9 straps above. M8 and M9 carry power
+only. The static drop limit of 3% per rail is shared as 1.0% in the tile and
+2.0% at the top, because the drops add. The top's drop is judged with feed
+points on its M9 straps under bumps on a 40 um grid, not along whole straps,
+so that it measures the grid.
+
+Sizes
+-----
+
+===============================  ===========  ===========================
+item                             plan         this design
+===============================  ===========  ===========================
+tile cells                       24,000       31,473 routed (28,901 synthesized)
+tile flops                       2,800        5,068
+top cells of its own             15,000       about 13,000 synthesized
+cells in all                     about 400k   about 525,000
+SLVT share                       35% at most  4.3% (tile)
+===============================  ===========  ===========================
+
+The tile's flops are the main difference from the plan. The accumulate loop
+holds two 95-bit operands and a 95-bit result, which the plan counted as FP32
+wide (run record ``runs/01-depth-choice.rst``).
