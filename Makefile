@@ -6,6 +6,7 @@ include flow/tile.mk
 include flow/top.mk
 include checks/checks.mk
 include checks/timing.mk
+include tools/equiv.mk
 
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/mxu.json'))['files']))")
 BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('designs/mxu.json'))['bench']['plusargs']))")
@@ -54,7 +55,7 @@ mutants:
 early: tile-ci top-place
 	signoff run signoff/mxu.toml --early $(TOP_BUILD)/3_place.def --out build/signoff/early_top
 
-ci: model-test reset-xcheck bench mutants early floorplan-check
+ci: model-test reset-xcheck bench mutants early tile-equiv floorplan-check
 
 signoff-tile: tile-views tile-gds
 	signoff run signoff/mxu_tile.toml
