@@ -67,3 +67,15 @@ signoff: signoff-tile signoff-top scan-shift reset-xcheck tile-latency timing-ch
 
 clean:
 	rm -rf build/*
+
+# PICTURES
+# The README's pictures are generated from the final layouts and committed with this rule.
+doc/mxu_tile.png: $(TILE_BUILD)/final.def flow/common/doc_picture.tcl
+	PNR_LEF="$(ASAP7_LEFS)" PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/doc_picture.tcl > build/doc_picture_tile.log 2>&1
+
+doc/mxu.png: $(TOP_BUILD)/final.def flow/common/doc_picture.tcl
+	PNR_LEF="$(ASAP7_LEFS) $(TILE_LEF)" PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/common/doc_picture.tcl > build/doc_picture_top.log 2>&1
+
+pictures: doc/mxu_tile.png doc/mxu.png

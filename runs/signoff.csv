@@ -1,0 +1,16 @@
+name,figure,value
+mxu_tile,bench_dot_depth,2
+mxu_tile,bench_drain_cycles,55
+mxu_tile,bench_macs_per_cycle,128
+mxu_tile,cell_area_um2,4554.05
+mxu_tile,core_area_um2,7757.03
+mxu_tile,die_area_um2,7842.87
+mxu_tile,excepted_endpoints,0
+mxu_tile,exceptions,2
+mxu_tile,hold_slack_ns,0.009371
+mxu_tile,period_ns,0.8889
+mxu_tile,power_mw,11.627
+mxu_tile,setup_slack_ns,0.030354
+mxu_tile,synth_cells,28853
+mxu_tile,timed_endpoints,21020
+mxu_tile,wire_length_um,143833
