@@ -79,3 +79,7 @@ doc/mxu.png: $(TOP_BUILD)/final.def flow/common/doc_picture.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/common/doc_picture.tcl > build/doc_picture_top.log 2>&1
 
 pictures: doc/mxu_tile.png doc/mxu.png
+
+# The top's supply feed points for the drop check, committed beside the sign-off configuration.
+signoff/mxu_bumps.toml: $(TOP_BUILD)/bumps.toml
+	cp $< $@

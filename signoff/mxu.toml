@@ -1,4 +1,4 @@
-include = "signoff/mxu.limits.toml"
+include = ["signoff/mxu.limits.toml", "signoff/mxu_bumps.toml"]
 design = "designs/mxu.json"
 patience = 4
 
@@ -51,3 +51,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+[[rebuilt]]
+committed = "signoff/mxu_bumps.toml"
+built = "build/mxu/bumps.toml"

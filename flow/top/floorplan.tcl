@@ -111,6 +111,35 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
+# TREE CROSSINGS
+# The rows of the five crossings are blocked between their end taps, so that placement and repair leave them
+# to the clock tree, whose buffers are placed there by hand. The taps stay outside the blockage because a
+# fixed cell under one fails the placement check.
+set tap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
+foreach crossing $tree_crossings {
+  lassign $crossing vertical horizontal
+  lassign [channel_span $array_x $vertical] west east
+  lassign [channel_span $array_y $horizontal] south north
+  set low_x inf
+  set low_y inf
+  set high_x -inf
+  set high_y -inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= round($west * $dbu) && [$box xMax] <= round($east * $dbu)
+        && [$box yMin] >= round($south * $dbu) && [$box yMax] <= round($north * $dbu)} {
+      set low_x [expr {min($low_x, [$box xMin])}]
+      set low_y [expr {min($low_y, [$box yMin])}]
+      set high_x [expr {max($high_x, [$box xMax])}]
+      set high_y [expr {max($high_y, [$box yMax])}]
+    }
+  }
+  if {$high_x - $low_x <= 2 * $tap_width} {
+    error "crossing $crossing has no rows for the clock tree"
+  }
+  odb::dbBlockage_create $block [expr {$low_x + $tap_width}] $low_y [expr {$high_x - $tap_width}] $high_y
+}
+
 # PINS AND GRID
 source flow/top/pins.tcl
 source flow/top/pdn.tcl

@@ -1,0 +1,79 @@
+source flow/common/read_corners.tcl
+source flow/common/checks.tcl
+set build $::env(TOP_BUILD)
+set reports $build/reports
+file mkdir $reports
+
+read_db $build/5_route.odb
+
+# CROSSINGS
+# The blockages inside the array only kept placement out of the crossings' spare rows, which are now filled
+# like all others. The notch keeps its blockage.
+set block [ord::get_db_block]
+set array {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {$array eq ""} {
+      set array [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $array west south east north
+    set array [list [expr {min($west, [$box xMin])}] [expr {min($south, [$box yMin])}] \
+      [expr {max($east, [$box xMax])}] [expr {max($north, [$box yMax])}]]
+  }
+}
+lassign $array west south east north
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] >= $west && [$box yMin] >= $south && [$box xMax] <= $east && [$box yMax] <= $north} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# FILL
+# Most of the rows in the strips are empty, so decap cells take the large gaps and keep the filler count near a
+# tenth of what plain fillers give. Each gap takes the cells of its neighbours' threshold.
+set fillers {}
+foreach flavor {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fillers
+global_connect
+
+# CHECKS
+set faults 0
+incr faults [check_legal $reports/6_final_legal.rpt]
+incr faults [check_supplies]
+# The decap cells' own M1 must keep its spacing to the wires that were routed before them.
+drt::check_drc -output_file $reports/6_final_drc.rpt
+set file [open $reports/6_final_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $file]]
+close $file
+puts "check: $violations routing violations after fill"
+incr faults $violations
+
+# DATABASE
+report_design_area
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_db $build/final.odb
+write_def $build/final.def
+
+# SUPPLY DROP
+# The platform gives M8 and M9 no resistance, which stops the drop analysis, so they get the extraction
+# rules' values here. The grid is fed at its M9 pins.
+set ::clock_tree_built 1
+read_sdc_strict $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+read_spef $build/5_route.spef
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner SS -error_file $reports/6_final_ir_$net.rpt
+}
+
+if {$faults} {
+  error "final: $faults faults"
+}
