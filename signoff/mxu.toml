@@ -29,16 +29,10 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside pins, released through a reset synchronizer in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes the pin resets straight through in scan shift"
-
 # CONFIG TRANSFER
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.config_request", "u_decode.config_acknowledge"]
+from = ["u_ring.config_request", "u_decode.config_ack"]
 reason = "four-phase request and acknowledge of the CONFIG transfer"
 
 [[crossing]]

@@ -125,6 +125,10 @@ proc scan_stitch {clock_port chains {strip_width 5.0}} {
       }
       if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
         odb::dbNet_destroy $old
+      } elseif {[$old getName] eq $out_name} {
+        # Synthesis may have merged other constants onto the port's tie net. Kept under the port's name,
+        # that net would read as a second driver of the port in a written netlist.
+        $old rename "[string map {[ _ ] {}} $out_name]_constant"
       }
     }
     $out_bterm connect $net
