@@ -152,6 +152,14 @@ def arith_cases():
     cases.append(matrix_case(e5m2_both, zeros(16, 32), zeros(32, 16), c_matrix))
 
     cases.append(rounding_ties())
+
+    cases.append(signed_zero_halves(b_sign=0, zero_pair_first=False))
+    cases.append(signed_zero_halves(b_sign=1, zero_pair_first=True))
+    cases.append(zero_accumulator_ties())
+    cases.append(small_differences())
+    cases.append(large_c_ties())
+    cases.append(dense_b_specials(rng))
+    cases.append(dense_a_specials(rng))
     return cases
 
 
@@ -336,6 +344,168 @@ def rounding_ties():
     b_matrix = filled(32, 16, 0x0C)
     c_matrix = [[fp32((1 if i < 8 else -1) * (1 + j * 2.0 ** -23)) for j in range(16)] for i in range(16)]
     return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, c_matrix)
+
+
+def event_step(i, stride, offset):
+    """k-step of the one beat that a row's case happens in, spread over rows and passes."""
+    return (stride * i + offset + 3 * (i // 8)) % 8
+
+
+def signed_zero_halves(b_sign, zero_pair_first):
+    """C = -0 kept by all -0 sums, then one zero sum that is +0 because of a single half of the beat."""
+    # B is 1.0 or -1.0, so the zero products take their signs from A
+    b_matrix = filled(32, 16, fp8(1, E4M3) | b_sign << 7)
+    negative = 0x80 ^ b_sign << 7
+    positive = negative ^ 0x80
+    one = fp8(1, E4M3)
+
+    # the other half: two +0, a cancelling pair, or one +0
+    other_halves = ((positive, positive), (one, one ^ 0x80), (negative, positive), (positive, negative))
+    a_matrix = []
+    for i in range(16):
+        event = event_step(i, 1, 0)
+        row = []
+        for s in range(8):
+            if s < event:
+                row += [negative] * 4
+            elif s == event:
+                other = list(other_halves[(i + i // 8) % 4])
+                row += [negative, negative] + other if zero_pair_first else other + [negative, negative]
+            else:
+                row += [negative if (s + k + i) % 3 else positive for k in range(4)]
+        a_matrix.append(row)
+    return matrix_case(instr_word(E4M3, E4M3), a_matrix, b_matrix, filled(16, 16, 0x80000000))
+
+
+def zero_accumulator_ties():
+    """Ties against a zero C, then an exact cancellation to +0 and a tie against that accumulator."""
+    one, small, smaller = fp8(1, E5M2), fp8(2.0 ** -11, E5M2), fp8(2.0 ** -12, E5M2)
+    a_matrix = zeros(16, 32)
+    b_matrix = zeros(32, 16)
+    c_matrix = zeros(16, 16)
+
+    # k-step 0: 1 + 2^-24 (rounds down to even) or 1 + 3 * 2^-24 (rounds up), signs from row and column
+    b_sign = [(j >> 1 & 1) << 7 for j in range(16)]
+    for j in range(16):
+        b_matrix[0][j], b_matrix[1][j], b_matrix[2][j] = (byte | b_sign[j] for byte in (one, smaller, smaller))
+    for i in range(16):
+        a_sign = (i % 2) << 7
+        odd = i >> 1 & 1
+        a_matrix[i][0:3] = [one | a_sign, smaller | a_sign, (small if odd else 0) | a_sign]
+
+        # C sign that makes the zero matter: the sum's own sign for the even tie, the other for the odd one
+        for j in range(16):
+            sum_negative = (a_sign ^ b_sign[j]) >> 7
+            c_negative = sum_negative ^ odd
+            subnormal = 0x00400001 if (i + j) % 3 == 0 else 0
+            c_matrix[i][j] = c_negative << 31 | subnormal
+
+    # k-step 1: minus the rounded k-step 0 result, 1 or 1 + 2^-22, so the accumulator becomes +0
+    for j in range(16):
+        b_matrix[4][j], b_matrix[5][j] = one | b_sign[j], small | b_sign[j]
+    for i in range(16):
+        flipped = ((i + 1) % 2) << 7
+        a_matrix[i][4:6] = [one | flipped, (small if i >> 1 & 1 else 0) | flipped]
+
+    # k-step 2: positive ties on even rows, negative odd ties on odd rows, against the +0 accumulator
+    for j in range(16):
+        b_matrix[8][j], b_matrix[9][j], b_matrix[10][j] = one, smaller, smaller
+    for i in range(16):
+        sign = (i % 2) << 7
+        a_matrix[i][8:11] = [one | sign, smaller | sign, (small if i % 2 else 0) | sign]
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, c_matrix)
+
+
+def small_differences():
+    """C below 2^-22 with bits down to 2^-47 or only a sticky bit, minus a sum of nearly the same size."""
+    c_magnitudes = (2.0 ** -23 + 2.0 ** -46, 2.0 ** -24 + 2.0 ** -46, 2.0 ** -24 + 2.0 ** -47, 2.0 ** -60,
+                    1.5 * 2.0 ** -23 + 2.0 ** -46, 2.0 ** -30 + 2.0 ** -53)
+    smaller, small = fp8(2.0 ** -12, E5M2), fp8(2.0 ** -11, E5M2)
+
+    # sums of 2^-24, 2^-23 or 3 * 2^-24 at one k-step per row
+    a_lanes = ((smaller, 0), (0, smaller), (smaller, smaller))
+    a_matrix = zeros(16, 32)
+    b_matrix = zeros(32, 16)
+    for s in range(8):
+        for j in range(16):
+            b_sign = (j >> 1 & 1) << 7
+            b_matrix[4 * s][j], b_matrix[4 * s + 1][j] = smaller | b_sign, small | b_sign
+    c_matrix = zeros(16, 16)
+    for i in range(16):
+        event = event_step(i, 3, 1)
+        a_sign = (i >> 2 & 1) << 7
+        a_matrix[i][4 * event:4 * event + 2] = [byte | a_sign for byte in a_lanes[i % 3]]
+        for j in range(16):
+            sum_negative = (a_sign >> 7) ^ (j >> 1 & 1)
+            magnitude = c_magnitudes[(i + j) % len(c_magnitudes)]
+            assert fp32_exact(magnitude)
+            c_matrix[i][j] = fp32(-magnitude if not sum_negative else magnitude)
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, c_matrix)
+
+
+def large_c_ties():
+    """C of 2^35 or more, so the sum is the aligned operand, and C - S lands one sum LSB from a tie."""
+    # per row type: A lanes against B lanes (32, 2^-16, 64, 2^-15), and the C magnitude
+    kinds = (
+        ((32, 2.0 ** -16, 0, 0), 2.0 ** 35),          # 2^10 + 2^-32 from 2^35
+        ((0, 2.0 ** -16, 32, 0), 1.5 * 2.0 ** 35),    # 2^11 + 2^-32 from 1.5 * 2^35
+        ((0, 0, 32, 2.0 ** -16), 2.0 ** 36),          # 2^11 + 2^-31 from 2^36
+        ((32, -2.0 ** -16, 0, 0), 2.0 ** 35),         # 2^10 - 2^-32 from 2^35
+    )
+    b_lanes = [fp8(value, E5M2) for value in (32, 2.0 ** -16, 64, 2.0 ** -15)]
+    a_matrix = zeros(16, 32)
+    b_matrix = zeros(32, 16)
+    for s in range(8):
+        for j in range(16):
+            for lane in range(4):
+                b_matrix[4 * s + lane][j] = b_lanes[lane] | (j % 2) << 7
+    c_matrix = zeros(16, 16)
+    for i in range(16):
+        lanes_a, c_magnitude = kinds[i % 4]
+        event = event_step(i, 5, 2)
+        a_sign = (i >> 2 & 1) << 7
+        a_matrix[i][4 * event:4 * event + 4] = [fp8(abs(value), E5M2) ^ (0x80 if value < 0 else 0) ^ a_sign
+                                                if value else 0 for value in lanes_a]
+        for j in range(16):
+            sum_negative = (a_sign >> 7) ^ (j % 2)
+            c_matrix[i][j] = fp32(-c_magnitude if not sum_negative else c_magnitude)
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, c_matrix)
+
+
+def dense_b_specials(rng):
+    """B infinities and NaNs in every lane of four k-steps, against finite, zero and NaN A values."""
+    a_matrix = random_matrix(rng, 16, 32, E5M2, spread=2.0, zero_rate=0.0)
+    b_matrix = random_matrix(rng, 32, 16, E5M2, spread=2.0, zero_rate=0.0)
+    specials = (0x7C, 0xFC, 0x7D, 0xFF)
+    for j in range(16):
+        for index, s in enumerate((1, 3, 5, 7)):
+            lane = (index + j) % 4
+            b_matrix[4 * s + lane][j] = specials[(index + j // 4) % 4] if index == 0 else specials[(j + index) % 2]
+
+    # partners in the first special lane: zero of either sign, finite, or NaN, by row
+    for i in range(16):
+        for j_lane in range(4):
+            partner = (0x00, 0x80, None, 0x7E)[(i + j_lane) % 4]
+            if partner is not None:
+                a_matrix[i][4 + j_lane] = partner
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, random_c(rng))
+
+
+def dense_a_specials(rng):
+    """A infinities and NaNs in every lane of four k-steps, against finite and zero B values."""
+    a_matrix = random_matrix(rng, 16, 32, E5M2, spread=2.0, zero_rate=0.0)
+    b_matrix = random_matrix(rng, 32, 16, E5M2, spread=2.0, zero_rate=0.0)
+    specials = (0x7C, 0xFC, 0x7F, 0xFD)
+    for i in range(16):
+        for index, s in enumerate((0, 2, 4, 6)):
+            lane = (index + i) % 4
+            a_matrix[i][4 * s + lane] = specials[(index + i // 4) % 4] if index == 0 else specials[(i + index) % 2]
+
+    # zero B values in the first special k-step for every other column
+    for j in range(0, 16, 2):
+        for lane in range(4):
+            b_matrix[lane][j] = 0x80 if (j // 2 + lane) % 2 else 0x00
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, random_c(rng))
 
 
 # BROADCAST AND PERMUTATION CASES

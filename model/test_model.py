@@ -121,6 +121,13 @@ def cancellation():
     check('1.0 - 1.0 is +0', beat_update(0x3F800000, [0x38, 0, 0, 0], [0xB8, 0, 0, 0], E4M3, E4M3), 0x00000000)
     check('-1.0 + 1.0 is +0', beat_update(0xBF800000, [0x38, 0, 0, 0], [0x38, 0, 0, 0], E4M3, E4M3), 0x00000000)
 
+    # small C against a sum of nearly the same size keeps its lowest bits
+    check('(2^-23 + 2^-46) - 2^-24 is 2^-24 + 2^-46',
+          beat_update(gen_cases.fp32(2.0 ** -23 + 2.0 ** -46), [0x8C, 0, 0, 0], [0x0C, 0, 0, 0], E5M2, E5M2),
+          0x33800002)
+    check('2^-60 - 2^-24 rounds to -2^-24',
+          beat_update(gen_cases.fp32(2.0 ** -60), [0x0C, 0, 0, 0], [0x8C, 0, 0, 0], E5M2, E5M2), 0xB3800000)
+
 
 @group
 def rounding_ties():
@@ -133,6 +140,27 @@ def rounding_ties():
     # 1 + 2^-24 + 2^-32 is above the tie
     check('even + half ulp + 2^-32 rounds up',
           beat_update(0x3F800000, [0x0C, 0x01, 0, 0], [0x0C, 0x01, 0, 0], E5M2, E5M2), 0x3F800001)
+
+    # ties of the sum alone: 1 + 2^-24 stays 1.0, 1 + 3 * 2^-24 goes up to 1 + 2^-22
+    check('+0 C and a sum of 1 + 2^-24', beat_update(0, [0x3C, 0x0C, 0, 0], [0x3C, 0x0C, 0, 0], E5M2, E5M2),
+          0x3F800000)
+    check('-0 C and a sum of -(1 + 3 * 2^-24)',
+          beat_update(0x80000000, [0x3C, 0x0C, 0x10, 0], [0xBC, 0x8C, 0x8C, 0], E5M2, E5M2), 0xBF800002)
+    check('negative subnormal C and a sum of 1 + 3 * 2^-24',
+          beat_update(0x80400001, [0x3C, 0x0C, 0x10, 0], [0x3C, 0x0C, 0x0C, 0], E5M2, E5M2), 0x3F800002)
+
+
+@group
+def large_c_ties():
+    # 2^35 - 2^10 is halfway between 2^35 - 2^11 and 2^35, and the 2^-32 product decides
+    check('2^35 - (2^10 + 2^-32) rounds down',
+          beat_update(0x51000000, [0x50, 0x01, 0, 0], [0xD0, 0x81, 0, 0], E5M2, E5M2), 0x50FFFFFF)
+    check('2^35 - (2^10 - 2^-32) rounds up',
+          beat_update(0x51000000, [0x50, 0x01, 0, 0], [0xD0, 0x01, 0, 0], E5M2, E5M2), 0x51000000)
+
+    # 2^36 - 2^11 is halfway at an ulp of 2^12
+    check('-2^36 + (2^11 + 2^-31) rounds to -(2^36 - 2^12)',
+          beat_update(0xD1800000, [0, 0, 0x54, 0x01], [0, 0, 0x50, 0x02], E5M2, E5M2), 0xD17FFFFF)
 
 
 @group
@@ -195,6 +223,10 @@ def zero_signs():
           beat_update(0x00000000, positive_zeros, negative_zeros, E4M3, E4M3), 0x00000000)
     check('-0 C and one +0 product give +0',
           beat_update(0x80000000, [0x80, 0x80, 0x80, 0x00], positive_zeros, E4M3, E4M3), 0x00000000)
+    check('-0 C, +0 products in lanes 0 and 1, -0 in lanes 2 and 3 give +0',
+          beat_update(0x80000000, [0x00, 0x00, 0x80, 0x80], [0x38] * 4, E4M3, E4M3), 0x00000000)
+    check('-0 C, -0 products in lanes 0 and 1, a cancelling pair in lanes 2 and 3 give +0',
+          beat_update(0x80000000, [0x80, 0x80, 0x38, 0xB8], [0x38] * 4, E4M3, E4M3), 0x00000000)
     check('negative subnormal C is -0',
           beat_update(0x80000001, negative_zeros, positive_zeros, E5M2, E5M2), 0x80000000)
     check('positive subnormal C is +0',
