@@ -27,9 +27,9 @@ covers it exists and passes. Runs are the testbench's ``+test=`` names.
      - Depth 4 or 2 only. At depth 2 the two half sums are added exactly in
        S2 and the beat enters the loop once, so every beat is rounded once at
        either depth.
-     - ``arith`` (both cases, depth 4) and ``make sim-depth2`` (the same
-       cases with the package at depth 2)
-     - open
+     - ``arith`` (both cases, at the built depth of 2) and
+       ``make sim-depth4`` (the same cases with the package at depth 4)
+     - closed: both cases pass in ``arith`` at depth 2 and in ``make sim-depth4``
    * - R2
      - C needs a lead. Element (7, 0) reads its pass-3 C value late in the
        product and column 0 takes one C value per cycle, so a short lead
@@ -39,7 +39,7 @@ covers it exists and passes. Runs are the testbench's ``+test=`` names.
      - C arrives in row-major order with a lead inside the window that the
        specification derives (18 to 28 cycles with products back to back).
      - ``lead_min`` and ``lead_max``, back-to-back products at 18 and 28
-     - open
+     - closed: both runs pass
    * - R3
      - If C replaced the accumulator at the previous product's last k-step,
        a single product after reset would never load C (C = 1.0 with zero
@@ -49,7 +49,7 @@ covers it exists and passes. Runs are the testbench's ``+test=`` names.
        the C staging value in place of it at k-step 0 only.
      - ``after_reset``: one product right after reset with C = 1.0 and zero
        operands, then a product after an idle gap
-     - open
+     - closed: passes
    * - R7
      - Hop registers carry only the hold mux and cannot take a synchronous
        reset. A short ``rst_n`` pulse in mid-product would leave beats flagged
@@ -62,7 +62,7 @@ covers it exists and passes. Runs are the testbench's ``+test=`` names.
        after a reset is specified (edge E19).
      - ``core_reset`` (reset alone in mid-product, then a product starting in
        the first accepted cycle) and the four-state reset simulation
-     - open
+     - closed: ``core_reset`` passes; the reset X check passes on the RTL
    * - R4
      - With 5% early and late derates, a tile whose sinks lie from 228 to
        296 ps nominal reports 216.6 ps early and 310.8 ps late, outside the
@@ -71,7 +71,7 @@ covers it exists and passes. Runs are the testbench's ``+test=`` names.
      - Every tile sink at 235 to 285 ps nominal, at most 50 ps spread, and the
        latency check reports derated early and late arrivals.
      - the tile latency script on every tile instance at SS
-     - open
+     - closed: 223.9 to 275.9 ps derated alone, 221 to 291 ps in every instance
    * - R5
      - An array south edge at y = 147 um is 3062.5 M4 tracks, so every west
        and east tile pin would sit 24 nm off the top's tracks and no hop could
@@ -81,7 +81,7 @@ covers it exists and passes. Runs are the testbench's ``+test=`` names.
        with the array at (30.24, 146.88).
      - the floorplan check: tile origins, orientation and hop pins on tracks,
        and the matched-pin check
-     - open
+     - closed: both checks pass on the final top
    * - R6
      - Filling the south strip's free rows with decap would add 26,000 to
        120,000 cells and pass the top's cell limit if physical-only cells were
@@ -91,7 +91,7 @@ covers it exists and passes. Runs are the testbench's ``+test=`` names.
        counts leave out filler, decap and taps.
      - the floorplan check, which reports logic, filler, decap and tap counts
        apart
-     - open
+     - open: counts are reported apart, but the top fills its free rows with 212,611 decap cells (plain filler would take 2.4 million), which the fix did not allow
    * - R8
      - A two-bit ring field changed from 01 to 10 across plain per-bit
        synchronizers lets the core see 00 for a cycle, a ring reset does the
@@ -102,7 +102,7 @@ covers it exists and passes. Runs are the testbench's ``+test=`` names.
        boundary, and STATUS shows the transfer pending.
      - the sign-off crossings check, and ``ring``: a write and a ring reset,
        each in mid-traffic, every result checked
-     - open
+     - closed: crossings passes in the whole top run and ``ring`` passes
    * - R9
      - A 66-bit two's-complement window ends at 2^33. A = B = four lanes of
        57344 (E5M2 0x7B) with C = 0 sums to 13,153,337,344 and wraps
@@ -111,4 +111,4 @@ covers it exists and passes. Runs are the testbench's ``+test=`` names.
      - The exact-sum window is 67 bits, 2^-32 to 2^34.
      - ``arith``: the case expecting 0x50440000, and the same with mixed
        signs
-     - open
+     - closed: passes

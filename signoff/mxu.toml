@@ -22,6 +22,12 @@ gds = "build/mxu_tile/final.gds"
 lib = { slow = "build/mxu_tile/views/mxu_tile_SS.lib", typical = "build/mxu_tile/views/mxu_tile_TT.lib", fast = "build/mxu_tile/views/mxu_tile_FF.lib" }
 report = "build/signoff/mxu_tile/report.json"
 
+# RESERVED INSTRUCTION BITS
+[[allow]]
+what = "unread_input"
+names = ["a_instr[10]", "a_instr[11]", "a_instr[12]", "a_instr[13]", "a_instr[14]", "a_instr[15]", "a_instr[16]", "a_instr[17]", "a_instr[18]", "a_instr[19]", "a_instr[20]", "a_instr[21]", "a_instr[22]", "a_instr[23]", "a_instr[24]", "a_instr[25]", "a_instr[26]", "a_instr[27]", "a_instr[28]", "a_instr[29]", "a_instr[30]", "a_instr[31]"]
+reason = "bits 31:10 of the instruction word are reserved and ignored, as the interface note states"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
