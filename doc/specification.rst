@@ -27,7 +27,7 @@ C and D beats               8 FP32 = 256 bits, one value per array column
 product                     16x16x32: 32 operand, 32 C and 32 D beats
 issue rate                  one product every 64 cycles (32 at depth 4)
 sustained rate              128 MACs per cycle, 64 per unit of depth
-last operand beat to last D beat   55 cycles (56 at depth 4), limit 64
+last operand to last D      55 cycles (56 at depth 4), limit 64
 ==========================  ==================================================
 
 The depth was set to 2 from the first synthesis of the tile (run record
@@ -239,31 +239,31 @@ top, so that an element knows its array row ``r = 2*tile_row + i`` for the C
 tags and the D slots. Per-lane buses are packed with lane 0 in the low bits
 (local row i for west and east, local column j for north and south).
 
-==================  =====  =====  ==========================================================
-port                dir    edge   contents
-==================  =====  =====  ==========================================================
-``clk``             in     (center)
-``tile_row[1:0]``   in     west   static tile row index
-``a_in_data[63:0]``   in   west   A lane of each local row, 32 bits (four FP8)
-``a_in_ctrl[15:0]``   in   west   8 control bits of each local row
-``a_out_data[63:0]``  out  east   the same, from the hop registers of column j = 1
+====================  ===  ========  ================================================
+port                  dir  edge      contents
+====================  ===  ========  ================================================
+``clk``               in   (center)
+``tile_row[1:0]``     in   west      static tile row index
+``a_in_data[63:0]``   in   west      A lane of each local row, 32 bits (four FP8)
+``a_in_ctrl[15:0]``   in   west      8 control bits of each local row
+``a_out_data[63:0]``  out  east      the same, from the hop registers of column j = 1
 ``a_out_ctrl[15:0]``  out  east
-``b_in_data[63:0]``   in   north  B lane of each local column, 32 bits
-``b_in_ctrl[3:0]``    in   north  2 control bits of each local column
+``b_in_data[63:0]``   in   north     B lane of each local column, 32 bits
+``b_in_ctrl[3:0]``    in   north     2 control bits of each local column
 ``b_out_data[63:0]``  out  south
 ``b_out_ctrl[3:0]``   out  south
-``c_in_data[63:0]``   in   south  C chain value of each local column, FP32
-``c_in_ctrl[13:0]``   in   south  7 control bits of each local column
+``c_in_data[63:0]``   in   south     C chain value of each local column, FP32
+``c_in_ctrl[13:0]``   in   south     7 control bits of each local column
 ``c_out_data[63:0]``  out  north
 ``c_out_ctrl[13:0]``  out  north
-``d_in_data[63:0]``   in   north  D chain value of each local column, FP32
-``d_in_ctrl[3:0]``    in   north  2 control bits of each local column
+``d_in_data[63:0]``   in   north     D chain value of each local column, FP32
+``d_in_ctrl[3:0]``    in   north     2 control bits of each local column
 ``d_out_data[63:0]``  out  south
 ``d_out_ctrl[3:0]``   out  south
-``scan_en``         in     west
-``scan_in[3:0]``    in     west
-``scan_out[3:0]``   out    east
-==================  =====  =====  ==========================================================
+``scan_en``           in   west
+``scan_in[3:0]``      in   west
+``scan_out[3:0]``     out  east
+====================  ===  ========  ================================================
 
 ==============  ===============================================================
 bundle          control bits, bit 0 first
@@ -310,10 +310,10 @@ chain's inversion from the netlist.
 Floorplan
 ---------
 
-The tile side follows from the synthesized area. The routed tile holds 4,560
-um2 of cells (31,473 cells, 5,068 flops), and at 58% that needs a core of
+The tile side follows from the synthesized area. The routed tile holds 4,554
+um2 of cells (31,431 cells, 5,068 flops), and at 58% that needs a core of
 about 7,860 um2. The side is the multiple of 2.16 um whose predicted
-utilization lies nearest 58%, which gives 88.56 um (59.2% routed). A multiple
+utilization lies nearest 58%, which gives 88.56 um (59.1% routed). A multiple
 of 2.16 um is a whole number of rows (0.27 um), of M4 tracks (0.048 um) and of
 sites and M5 tracks in x, so a tile placed on that grid has every pin on a
 track of the top.
@@ -323,20 +323,36 @@ pitch is 99.36 um and the array is 386.64 um square. It sits at (30.24,
 146.88), and the strips around it keep fixed widths, so the outline follows
 the tile:
 
-==================  ==========================  ======================================================
-region              extent (um)                 contents
-==================  ==========================  ======================================================
-die                 424.656 x 561.6             bounding box of the L
-west strip          x 0 to 30.24                A and instruction pins, input registers, decoder, broadcast, west skew, reset, scan inputs
-north strip         y 533.52 to 561.6           B pins, input registers, permutation, north skew, ``clk`` and ring inputs
-array               x 30.24 to 416.88,          16 tiles ``u_tile_R_C`` in R0, tile (R, C) at
-                    y 146.88 to 533.52          (30.24 + 99.36 C, 146.88 + 99.36 (3 - R))
-C band              y 131.76 to 146.88          C feed registers under each column
-south strip         x 0 to 317.52, y 0 to 146.88  drain, D pins on the notch's west-facing edge, ``ring_out``
-east margin         x 416.88 to 424.656         scan outputs of the array chains
-notch               x 317.52 to 424.656,        blocked for placement and routing on every layer; C pins on its
-                    y 0 to 131.76               north-facing edge, D pins on its west-facing edge
-==================  ==========================  ======================================================
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent (um)
+     - contents
+   * - die
+     - 424.656 x 561.6
+     - bounding box of the L
+   * - west strip
+     - x 0 to 30.24
+     - A and instruction pins, input registers, decoder, broadcast, west skew, reset, scan inputs
+   * - north strip
+     - y 533.52 to 561.6
+     - B pins, input registers, permutation, north skew, ``clk`` and ring inputs
+   * - array
+     - x 30.24 to 416.88, y 146.88 to 533.52
+     - 16 tiles ``u_tile_R_C`` in R0, tile (R, C) at (30.24 + 99.36 C, 146.88 + 99.36 (3 - R))
+   * - C band
+     - y 131.76 to 146.88
+     - C feed registers under each column
+   * - south strip
+     - x 0 to 317.52, y 0 to 146.88
+     - drain, D pins on the notch's west-facing edge, ``ring_out``
+   * - east margin
+     - x 416.88 to 424.656
+     - scan outputs of the array chains
+   * - notch
+     - x 317.52 to 424.656, y 0 to 131.76
+     - blocked for placement and routing on every layer; C pins on its north-facing edge, D pins on its west-facing edge
 
 The notch is 25.2% of the die's width and 23.5% of its height, and its west
 edge is the east edge of tile column 2, so tile column 3 overhangs it. The D
@@ -405,11 +421,11 @@ Sizes
 ===============================  ===========  ===========================
 item                             plan         this design
 ===============================  ===========  ===========================
-tile cells                       24,000       31,473 routed (28,901 synthesized)
+tile cells                       24,000       31,431 routed (28,853 synthesized)
 tile flops                       2,800        5,068
-top cells of its own             15,000       about 13,000 synthesized
-cells in all                     about 400k   about 525,000
-SLVT share                       35% at most  4.3% (tile)
+top cells of its own             15,000       13,879 synthesized, 23,225 placed
+cells in all                     about 400k   526,121 placed
+SLVT share                       35% at most  4.8% (tile), 0.6% (top)
 ===============================  ===========  ===========================
 
 The tile's flops are the main difference from the plan. The accumulate loop

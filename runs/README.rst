@@ -5,14 +5,19 @@ One row per run that decided something. Slack figures are at SS (setup) and
 at the worst corner (hold), in ps, from the flow's own reports unless the row
 says sign-off. Overflow is global-route overflow, DRC the router's violations.
 
-=====  ==========================  ======  ==========  ===========  =======  ========  =====  ==========  =====================================
-run    level, depth                stage   WNS         TNS          hold     overflow  DRC    area um2    record
-=====  ==========================  ======  ==========  ===========  =======  ========  =====  ==========  =====================================
-01     tile, 4 and 2               synth   -89.7/-69.6  (estimate)  n/a      n/a       n/a    4253/3945   ``01-depth-choice.rst``
-02     tile, 4                     place   +53.9       0            n/a      n/a       n/a    4686        ``02-first-placement.rst``
-03     top, 4                      place   -36.1       -88.9        n/a      n/a       n/a    n/a         ``02-first-placement.rst``
-04     tile, 4                     route   +26.8 (s)   0            +9.0 (s) 0         0      4956        ``02-first-placement.rst``
-=====  ==========================  ======  ==========  ===========  =======  ========  =====  ==========  =====================================
+===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
+run  level, depth             stage    WNS               TNS    hold       overflow  DRC  area um2    record
+===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
+01   tile, 4 and 2            synth    -89.7, -69.6 (e)  n/a    n/a        n/a       n/a  4253, 3945  ``01-depth-choice.rst``
+02   tile, 4                  place    +53.9             0      n/a        n/a       n/a  4686        ``02-first-placement.rst``
+03   top, 4                   place    -36.1             -88.9  n/a        n/a       n/a  n/a         ``02-first-placement.rst``
+04   tile, 4                  route    +26.8 (s)         0      +9.0 (s)   0         0    4956        ``02-first-placement.rst``
+05   tile, 2                  route    +17.9 (s)         0      +9.8 (s)   0         0    4560        ``03-tile-signoff.rst``
+06   tile, 2, lower latency   signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``03-tile-signoff.rst``
+07   top, 2                   route    +45.2 (s)         0      +11.7 (s)  0         0    3592        ``04-top-route.rst``
+08   top, 2, tie net renamed  signoff  +45.2 (s)         0      +11.7 (s)  0         0    3592        ``05-top-signoff.rst``
+===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
 
-(s): figure from a partial sign-off run (slack, electrical, clocks,
-placement, routing) on the routed layout.
+(e): synthesis's own estimate with ideal clocks. (s): figure from a sign-off run on the routed layout, partial (slack,
+electrical, clocks, placement, routing) or whole. The top's area is its own
+standard cells, without the tiles.
