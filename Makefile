@@ -52,10 +52,15 @@ bench:
 mutants:
 	signoff run signoff/mxu.toml --only mutants --out build/signoff/mutants_top
 
-early: tile-ci top-place
+# CI places the top on the tile's abstract from its floorplan, with no tile timing, since it routes no tile.
+CI_TILE = TILE_LEF=$(TILE_BUILD)/mxu_tile.lef TILE_LIBERTY= TILE_LIBERTY_FF=
+
+early: tile-ci
+	$(MAKE) top-place $(CI_TILE)
 	signoff run signoff/mxu.toml --early $(TOP_BUILD)/3_place.def --out build/signoff/early_top
 
-ci: model-test reset-xcheck bench mutants early tile-equiv floorplan-check
+ci: model-test reset-xcheck bench mutants early tile-equiv
+	$(MAKE) floorplan-check $(CI_TILE)
 
 signoff-tile: tile-views tile-gds
 	signoff run signoff/mxu_tile.toml
