@@ -46,8 +46,8 @@ sim-depth4:
 
 # SIGN-OFF
 bench:
-	signoff run signoff/mxu_tile.toml --only lock,design,bench --out build/signoff/bench_tile
-	signoff run signoff/mxu.toml --only lock,design,bench --out build/signoff/bench_top
+	signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage --out build/signoff/bench_tile
+	signoff run signoff/mxu.toml --only lock,design,bench,coverage --out build/signoff/bench_top
 
 mutants:
 	signoff run signoff/mxu.toml --only mutants --out build/signoff/mutants_top

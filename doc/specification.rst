@@ -360,6 +360,10 @@ values of columns 6 and 7 therefore run west along the C band to the drain.
 Channels hold no logic. Only the clock tree's buffers at the center crossing
 and the four quadrant-center crossings, taps and fill may stand in them.
 
+The outline is frozen with the RTL (commit ``83b55f6``): tile 88.56 um
+square, die 424.656 x 561.6 um, notch x 317.52 to 424.656 um and y 0 to
+131.76 um.
+
 Hop budgets
 -----------
 
