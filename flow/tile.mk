@@ -147,11 +147,21 @@ tile-latency: $(TILE_BUILD)/6_final.odb
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, since a session with several corners
 # gives every model the slow corner's clock-to-output delays.
-$(TILE_BUILD)/views/mxu_tile_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_FUNC_SDC) flow/tile/views.tcl flow/common/read_corners.tcl
+$(TILE_BUILD)/views/mxu_tile_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/views/mxu_tile.spef $(TILE_FUNC_SDC) \
+  flow/tile/views.tcl flow/common/read_corners.tcl
 	@echo "timing view: $@"
 	@mkdir -p $(@D)
 	@$(TILE_CORNER_ENV) PNR_CORNERS=$* $(PNR) flow/tile/views.tcl > $(TILE_BUILD)/logs/views_$*.log 2>&1 \
 	  || { tail -n 20 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
+
+# The parasitics of the views come from OpenROAD's extraction, which the sign-off uses too; the layout tool's
+# own gave the tile 10.6% more capacitance.
+$(TILE_BUILD)/views/mxu_tile.spef: $(TILE_BUILD)/6_final.odb flow/tile/extract.tcl
+	@echo "parasitics: $@"
+	@mkdir -p $(@D)
+	@EXTRACT_LEF="$(ASAP7_LEFS)" EXTRACT_DEF=$(TILE_BUILD)/final.def EXTRACT_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/tile/extract.tcl \
+	  > $(TILE_BUILD)/logs/views_spef.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/views_spef.log; exit 1; }
 
 $(TILE_BUILD)/views/mxu_tile.lef: $(TILE_BUILD)/6_final.odb flow/tile/abstract.tcl
 	@echo "abstract: $@"

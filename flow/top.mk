@@ -58,8 +58,9 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
 	  || { tail -n 20 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
 
 # FLOORPLAN
-$(TOP_BUILD)/stamps/floorplan: $(TOP_BUILD)/1_synth.v $(TILE_LEF) $(TOP_FUNC_SDC) $(TOP_SCRIPTS_FLOORPLAN) FORCE
-	@flow/stamp.sh $@ -v "$(TILE_LIBERTY)" $(filter-out FORCE,$^)
+# The tile's views are inputs by content, so that new models of the same name redo the stages that read them.
+$(TOP_BUILD)/stamps/floorplan: $(TOP_BUILD)/1_synth.v $(TILE_LEF) $(TILE_LIBERTY) $(TOP_FUNC_SDC) $(TOP_SCRIPTS_FLOORPLAN) FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
@@ -67,8 +68,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
 	  || { tail -n 20 $(TOP_BUILD)/logs/2_floorplan.log; exit 1; }
 
 # PLACEMENT
-$(TOP_BUILD)/stamps/place: $(TOP_BUILD)/2_floorplan.odb $(TOP_FUNC_SDC) $(TOP_SCRIPTS_PLACE) FORCE
-	@flow/stamp.sh $@ -v "$(TOP_SEED) $(TILE_LIBERTY)" $(filter-out FORCE,$^)
+$(TOP_BUILD)/stamps/place: $(TOP_BUILD)/2_floorplan.odb $(TILE_LIBERTY) $(TOP_FUNC_SDC) $(TOP_SCRIPTS_PLACE) FORCE
+	@flow/stamp.sh $@ -v "$(TOP_SEED)" $(filter-out FORCE,$^)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/stamps/place
 	$(TOP_ENV) $(PNR) flow/top/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \

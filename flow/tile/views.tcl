@@ -25,14 +25,9 @@ set ::clock_tree_built 1
 read_sdc $sdc
 
 # PARASITICS
-# Cut resistances of the platform's RC settings (ohms a cut); the technology LEF gives none, and
-# extraction would otherwise take every via as a short.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/mxu_tile_$corner.spef
-read_spef $views/mxu_tile_$corner.spef
+# Extracted by OpenROAD from the final DEF (flow/tile/extract.tcl), one file for every corner, since the
+# extraction rules hold one model.
+read_spef $views/mxu_tile.spef
 
 # TIMING MODEL
 write_timing_model -library_name mxu_tile_$corner -cell_name mxu_tile $views/mxu_tile_$corner.lib
