@@ -16,6 +16,8 @@ run  level, depth             stage    WNS               TNS    hold       overf
 06   tile, 2, lower latency   signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``03-tile-signoff.rst``
 07   top, 2                   route    +45.2 (s)         0      +11.7 (s)  0         0    3592        ``04-top-route.rst``
 08   top, 2, tie net renamed  signoff  +45.2 (s)         0      +11.7 (s)  0         0    3592        ``05-top-signoff.rst``
+09   tile, 2, same layout     signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``06-tile-views.rst``
+10   top, 2, new tile views   signoff  +57.5 (s)         0      +12.7 (s)  0         0    3605        ``07-top-whole-run.rst``
 ===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
 
 (e): synthesis's own estimate with ideal clocks. (s): figure from a sign-off run on the routed layout, partial (slack,
