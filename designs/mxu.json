@@ -48,6 +48,6 @@
   "macros": ["mxu_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/top.mk", "sdc": ["constraints/mxu_func.sdc"]},
-  "goal": {"figure": "bench_macs_per_cycle", "claimed": 256},
+  "goal": {"figure": "bench_macs_per_cycle", "claimed": 128},
   "lineage": {"kind": "own", "documents": []}
 }

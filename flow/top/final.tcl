@@ -31,11 +31,12 @@ foreach blockage [$block getBlockages] {
 }
 
 # FILL
-# Most of the rows in the strips are empty, so decap cells take the large gaps and keep the filler count near a
-# tenth of what plain fillers give. Each gap takes the cells of its neighbours' threshold.
+# Plain fillers in every free row, as the plan asks: decap goes only where the drop map asks for it, and the
+# whole run on decap fill read a worst static drop of 1.36% of the supply against 5%, which asks for none.
+# Each gap takes the filler of its neighbours' threshold, so all three flavors are offered.
 set fillers {}
 foreach flavor {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 FILLER FILLERxp5} {
+  foreach cell {FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$flavor
   }
 }
@@ -46,7 +47,7 @@ global_connect
 set faults 0
 incr faults [check_legal $reports/6_final_legal.rpt]
 incr faults [check_supplies]
-# The decap cells' own M1 must keep its spacing to the wires that were routed before them.
+# The fill must keep its spacing to the wires that were routed before it.
 drt::check_drc -output_file $reports/6_final_drc.rpt
 set file [open $reports/6_final_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $file]]
