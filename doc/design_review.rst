@@ -91,7 +91,9 @@ covers it exists and passes. Runs are the testbench's ``+test=`` names.
        counts leave out filler, decap and taps.
      - the floorplan check, which reports logic, filler, decap and tap counts
        apart
-     - open: counts are reported apart, but the top fills its free rows with 212,691 decap cells (plain filler would take 2.3 million), which the fix did not allow
+     - closed: the top's free rows hold 2,326,978 plain fillers and no decap,
+       since the drop map (1.36% worst) asks for none; the floorplan check
+       reports the counts apart, and the top's whole run passes
    * - R8
      - A two-bit ring field changed from 01 to 10 across plain per-bit
        synchronizers lets the core see 00 for a cycle, a ring reset does the

@@ -40,7 +40,7 @@ power (workload, TT)            201.4 mW, 186.0 mW of it in the tiles
 static drop, worst rail         1.36% (9.5 mV)
 DRC markers judged              0 (520,744 in stock rules)
 router markers                  0
-cells in all levels             475,440
+logic cells in all levels       475,440
 top's own placed cells          23,372 (3,604.7 um2)
 ==============================  ==========================
 

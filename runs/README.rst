@@ -18,6 +18,7 @@ run  level, depth             stage    WNS               TNS    hold       overf
 08   top, 2, tie net renamed  signoff  +45.2 (s)         0      +11.7 (s)  0         0    3592        ``05-top-signoff.rst``
 09   tile, 2, same layout     signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``06-tile-views.rst``
 10   top, 2, new tile views   signoff  +57.5 (s)         0      +12.7 (s)  0         0    3605        ``07-top-whole-run.rst``
+11   top, 2, plain filler     signoff  +57.5 (s)         0      +12.7 (s)  0         0    3605        ``08-top-filler.rst``
 ===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
 
 (e): synthesis's own estimate with ideal clocks. (s): figure from a sign-off run on the routed layout, partial (slack,
