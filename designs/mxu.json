@@ -39,7 +39,10 @@
       "+test=after_reset",
       "+test=core_reset",
       "+test=ring",
+      "+test=config_reset",
+      "+test=ring_first_flit",
       "+test=gaps",
+      "+test=pause",
       "+test=workload"
     ]
   },

@@ -52,6 +52,17 @@ A product has 32 operand beats, b = 0 to 31. Beat b belongs to pass
 ``p = b mod 4`` and k-step ``s = b div 4`` (0 to 7), and carries k indices
 ``4s`` to ``4s+3``:
 
+====  ===========  ==============  ============  ====================
+pass  output rows  output columns  quadrant      beats
+====  ===========  ==============  ============  ====================
+0     0 to 7       0 to 7          upper left    0, 4, 8, ... 28
+1     0 to 7       8 to 15         upper right   1, 5, 9, ... 29
+2     8 to 15      0 to 7          lower left    2, 6, 10, ... 30
+3     8 to 15      8 to 15         lower right   3, 7, 11, ... 31
+====  ===========  ==============  ============  ====================
+
+Within a beat:
+
 * ``a_data[32*r + 8*j +: 8]`` is ``A[8*(p>>1) + r][4*s + j]`` for row lane r
   and j = 0 to 3.
 * ``b_data[32*c + 8*j +: 8]`` is ``B[4*s + j][8*(p&1) + c]`` for column lane c.
@@ -68,6 +79,12 @@ Inside a product:
   are used only when ``a_valid`` is 1 and B lanes only when ``b_valid`` is 1.
   A lane that is not valid counts as the byte 0x00 (+0) in its products, so a
   missing A beat against a B infinity gives NaN, as the arithmetic rules say.
+* The operand ports cannot pause a product. A collector that has no beat ready
+  in its beat cycle sends it with the valid at 0, and the beat counts as zero
+  lanes. A beat sent after its cycle belongs to whatever the core takes in
+  that cycle, which is a later beat or the start of the next product. The
+  product's beat cycles, its C bounds and its D cycles all count from T, so a
+  gap in the operand beats moves none of them.
 * At depth 2, ``a_valid`` and ``b_valid`` in the cycles between beat cycles
   are ignored, with their data. This is the rate rule, and a beat sent there
   is dropped.
@@ -89,23 +106,40 @@ bits     field             meaning
 31:10    reserved          ignored
 =======  ================  ==========================================================
 
-The broadcast copies one block of A row lanes across the others. With block
-size ``n`` = 8, 4, 2 or 1 (``bcast_size`` 0 to 3), lane r takes the 32 bits of
-lane ``n*k + (r mod n)``, where ``k = bcast_block mod (8/n)``. With size 0 the
-beat is unchanged.
+The broadcast copies one block of A row lanes across the others.
+``bcast_size`` sets the block size ``n`` (8, 4, 2 or 1 lanes for 0 to 3), and
+the beat holds ``8/n`` blocks. Lane r takes the 32 bits of lane
+``n*k + (r mod n)``, where ``k = bcast_block mod (8/n)`` is the selected block.
+The table gives the source lane of each row lane r:
+
+==============  ===============  ======================
+``bcast_size``  ``bcast_block``  source of lanes 0 to 7
+==============  ===============  ======================
+0               any              0 1 2 3 4 5 6 7
+1               even             0 1 2 3 0 1 2 3
+1               odd              4 5 6 7 4 5 6 7
+2               0 or 4           0 1 0 1 0 1 0 1
+2               1 or 5           2 3 2 3 2 3 2 3
+2               2 or 6           4 5 4 5 4 5 4 5
+2               3 or 7           6 7 6 7 6 7 6 7
+3               k                k in every lane
+==============  ===============  ======================
 
 The B permutation works on four lane groups of two column lanes each (group g
 is lanes 2g and 2g+1). Lane c takes lane ``src(c)``:
 
-===========  ===================================================
-pattern      ``src(c)``
-===========  ===================================================
-0            c (unchanged)
-1            ``c mod 4`` (lower half copied to the upper half)
-2            ``4 + (c mod 4)`` (upper half copied to the lower half)
-3            ``(c + 2) mod 8`` (groups rotated down by one)
-4 to 7       ``2*(pattern-4) + (c mod 2)`` (group pattern-4 copied to all four)
-===========  ===================================================
+===========  ======================  ============================================
+pattern      source of lanes 0 to 7  ``src(c)``
+===========  ======================  ============================================
+0            0 1 2 3 4 5 6 7         c (unchanged)
+1            0 1 2 3 0 1 2 3         ``c mod 4`` (lower half copied to the upper half)
+2            4 5 6 7 4 5 6 7         ``4 + (c mod 4)`` (upper half copied to the lower half)
+3            2 3 4 5 6 7 0 1         ``(c + 2) mod 8`` (each group takes the next one)
+4            0 1 0 1 0 1 0 1         ``c mod 2`` (group 0 copied to all four)
+5            2 3 2 3 2 3 2 3         ``2 + (c mod 2)`` (group 1 copied to all four)
+6            4 5 4 5 4 5 4 5         ``4 + (c mod 2)`` (group 2 copied to all four)
+7            6 7 6 7 6 7 6 7         ``6 + (c mod 2)`` (group 3 copied to all four)
+===========  ======================  ============================================
 
 Both act on every beat of the product, after the valids have zeroed lanes.
 The ring's ``CONFIG`` register can turn either off or override the formats.
@@ -189,11 +223,13 @@ the reset:
   block after that edge (the beat at the ports when ``rst_n`` falls stays
   there until the edge), and ``d_valid`` stays 0 until the first D beat of
   the first product after the reset;
-* the active configuration is the reset value of ``CONFIG``, unless a CONFIG
-  transfer was in progress, in which case the core loads the ring's held word
-  right after the reset. Otherwise the ring's ``CONFIG`` keeps a written value
-  that the core no longer uses, and software writes ``CONFIG`` again after a
-  core reset.
+* the active configuration is the reset value of ``CONFIG`` until the core
+  has loaded the ring's ``CONFIG`` again. A core reset asks the ring node to
+  send its ``CONFIG`` value once more, whatever the state of a transfer, and
+  the core loads it at its first product boundary after the word arrives. A
+  write that the ring had taken before the reset is therefore never lost, and
+  no write needs repeating after a core reset. Products that start before the
+  reload use the reset value or the ring's value, which is free.
 
 Ring reset
 ~~~~~~~~~~
@@ -256,10 +292,26 @@ CONFIG write while products run                        The core loads the word w
                                                        product started during the transfer gets is free. A product
                                                        whose cycle T comes after STATUS[0] reads 0 uses the new one.
 CONFIG write while STATUS[0] is 1                      Dropped. STATUS[1] is set and stays set until a write is taken.
+                                                       The response carries the ring's held word, not the write data,
+                                                       so the master sees the refusal in the response as well.
+CONFIG writes on consecutive ``ring_clk`` cycles       The first is taken, and the second is dropped as above, since
+                                                       STATUS[0] is 1 from the first write on. The held word never
+                                                       changes while a transfer is pending.
 Read of CONFIG during a transfer                       Returns the ring's held word, the new value.
 STATUS[0]                                              1 from the write until the acknowledge has come back and been
-                                                       released, and from the release of ``ring_rst_n`` until the
-                                                       resend of the reset value is acknowledged.
+                                                       released, from the release of ``ring_rst_n`` until the
+                                                       resend of the reset value is acknowledged, and from the fourth
+                                                       rising edge of ``ring_clk`` after ``rst_n`` falls until the
+                                                       acknowledge of the core's reload after its reset has come back
+                                                       and been released. Before that fourth edge it may read either
+                                                       value. Once STATUS[0] reads 0 at or after that edge, the core's
+                                                       active configuration is the ring's ``CONFIG``.
+Core reset during a CONFIG transfer                    The transfer completes, and the core loads the ring's
+                                                       ``CONFIG`` after its reset. No write is lost, whatever the
+                                                       reset's length or the handshake's phase.
+Ring reset during a CONFIG transfer                    The ring's ``CONFIG`` returns to 0x0003, the written word may
+                                                       or may not reach the core first, and the core ends with
+                                                       0x0003 (see Ring reset).
 Operand or C beat in the cycles of a core reset        Ignored (see Core reset).
 C beats of the next product during the current one     Taken. They land in staging registers only inside their bounds.
 ``a_valid`` between beat cycles at depth 2             Ignored with its data.

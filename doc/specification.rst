@@ -229,6 +229,16 @@ request, keeps the held word until the acknowledge is low, and then sends its
 reset value. This relies on ``clk`` running at least four cycles per
 ``ring_clk`` cycle (it runs 5.6).
 
+A core reset sets a stale flag in the core, which crosses to the ring through
+``mxu_sync``. While the flag is seen and no transfer is pending, the ring sends
+its ``CONFIG`` value again, and the core clears the flag when it loads a word.
+The core also loads while its acknowledge is still high from before the reset,
+since the ring holds the word until it sees the acknowledge low. The ring
+refuses writes while the flag is seen, as it does while a transfer is pending.
+So whichever domain is reset, and at any phase of the handshake, the core ends
+with the ring's ``CONFIG`` once STATUS[0] reads 0, and a taken write is never
+reported done without reaching the core.
+
 Tile
 ----
 

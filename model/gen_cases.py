@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from mxu_model import (BEATS, CONFIG_RESET, E4M3, E5M2, SIZE, fp8_decode, is_special, lanes,
+from mxu_model import (BEATS, CONFIG_RESET, E4M3, E5M2, SIZE, broadcast_source, fp8_decode, is_special, lanes,
                        pack_a, pack_b, pack_c, product)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
@@ -511,18 +511,21 @@ def dense_a_specials(rng):
 # BROADCAST AND PERMUTATION CASES
 
 def bcast_cases():
+    """Every broadcast size with every block value and every B pattern, under both CONFIG enables and none.
+
+    Size 0 with pattern 0 gives the same result whatever the enables, so block 0 of size 0 takes pattern 4.
+    """
     rng = random.Random(0x42434153)
-    selections = [(0, 0), (0, 6)]
-    selections += [(1, block + 2 * rng.randrange(4)) for block in range(2)]
-    selections += [(2, block + 4 * rng.randrange(2)) for block in range(4)]
-    selections += [(3, block) for block in range(8)]
     cases = []
-    for index, (bcast_size, bcast_block) in enumerate(selections):
-        formats = (index + index // 8) % 4
-        a_format, b_format = formats & 1, formats >> 1
-        instr = instr_word(a_format, b_format, bcast_size, bcast_block, index % 8)
-        cases.append(matrix_case(instr, random_matrix(rng, 16, 32, a_format),
-                                 random_matrix(rng, 32, 16, b_format), random_c(rng)))
+    for bcast_size in range(4):
+        for bcast_block in range(8):
+            index = 8 * bcast_size + bcast_block
+            formats = (index + index // 8) % 4
+            a_format, b_format = formats & 1, formats >> 1
+            b_pattern = (bcast_block + bcast_size) % 8 if index else 4
+            instr = instr_word(a_format, b_format, bcast_size, bcast_block, b_pattern)
+            cases.append(matrix_case(instr, random_matrix(rng, 16, 32, a_format),
+                                     random_matrix(rng, 32, 16, b_format), random_c(rng), config1=0x0000))
     return cases
 
 
@@ -584,6 +587,78 @@ def gap_cases():
     return cases
 
 
+# PAUSE CASES
+
+def beat_mask(beats):
+    return sum(1 << b for b in beats)
+
+
+PAUSE = beat_mask(range(20, 30))
+LAST_TWO = beat_mask((30, 31))
+
+
+def pause_operands(rng, index):
+    """Random operands where rows 3 and 12 keep a -0 accumulator in the even columns until a missing beat adds +0."""
+    a_format, b_format = index % 2, index // 2 % 2
+    instr = instr_word(a_format, b_format, index % 4, rng.randrange(8), rng.randrange(8))
+    a_matrix = random_matrix(rng, 16, 32, a_format)
+    b_matrix = random_matrix(rng, 32, 16, b_format)
+    c_matrix = random_c(rng)
+    for row in (3, 12):
+        source = 8 * (row // 8) + broadcast_source(row % 8, index % 4, (instr >> 4) & 7)
+        a_matrix[source] = [0x80] * 32
+        c_matrix[row] = [0x80000000 if column % 2 == 0 else c_matrix[row][column] for column in range(16)]
+    for k in range(32):
+        for column in range(0, 16, 2):
+            b_matrix[k][column] &= 0x7F
+    return instr, pack_a(a_matrix), pack_b(b_matrix), pack_c(c_matrix)
+
+
+def masked_case(rng, instr, a_beats, b_beats, c_beats, a_mask, b_mask):
+    """Case whose beats without a valid carry noise, which the core must not use."""
+    a_beats = [beat if (a_mask >> b) & 1 else rng.getrandbits(256) for b, beat in enumerate(a_beats)]
+    b_beats = [beat if (b_mask >> b) & 1 else rng.getrandbits(256) for b, beat in enumerate(b_beats)]
+    return Case(instr, a_beats, b_beats, c_beats, a_mask=a_mask, b_mask=b_mask)
+
+
+def late_case(rng, instr, a_beats, b_beats, first):
+    """Next product, started by the beats from 'first' to 29 that a collector sends after its pause."""
+    late = list(range(first, 30))
+    a_late = [a_beats[b] for b in late] + [0] * (BEATS - len(late))
+    b_late = [b_beats[b] for b in late] + [0] * (BEATS - len(late))
+    mask = beat_mask(range(len(late)))
+    return masked_case(rng, instr, a_late, b_late, pack_c(random_c(rng)), mask, mask)
+
+
+def pause_cases():
+    rng = random.Random(0x50415553)
+    cases = []
+
+    # Valids at 0 for beats 20 to 29 in A and B, A alone or B alone, for beats 30 and 31, and for both spans
+    spans = ((PAUSE, PAUSE), (PAUSE, 0), (0, PAUSE), (LAST_TWO, LAST_TWO), (PAUSE | LAST_TWO, PAUSE | LAST_TWO))
+    for index, (a_missing, b_missing) in enumerate(spans):
+        instr, a_beats, b_beats, c_beats = pause_operands(rng, index)
+        cases.append(masked_case(rng, instr, a_beats, b_beats, c_beats, ALL_BEATS & ~a_missing,
+                                 ALL_BEATS & ~b_missing))
+
+    # Case 5: beats 20 to 29 of case 4 sent after it, as beats 0 to 9 of the next product
+    cases.append(late_case(rng, instr, a_beats, b_beats, 20))
+
+    # Cases 6 and 7: beats 20 to 29 sent from the cycle of beat 30, so beats 20 and 21 become beats 30 and 31
+    # and beats 22 to 29 start the next product
+    instr, a_beats, b_beats, c_beats = pause_operands(rng, 6)
+    a_sent = a_beats[:20] + [0] * 10 + a_beats[20:22]
+    b_sent = b_beats[:20] + [0] * 10 + b_beats[20:22]
+    cases.append(masked_case(rng, instr, a_sent, b_sent, c_beats, ALL_BEATS & ~PAUSE, ALL_BEATS & ~PAUSE))
+    cases.append(late_case(rng, instr, a_beats, b_beats, 22))
+
+    # Cases 8 and 9: full products
+    for index in (8, 9):
+        instr, a_beats, b_beats, c_beats = pause_operands(rng, index)
+        cases.append(Case(instr, a_beats, b_beats, c_beats))
+    return cases
+
+
 # CONFIGURATION CASES
 
 def finite_in_both(byte):
@@ -639,6 +714,7 @@ GENERATORS = {
     'random.hex': random_cases,
     'gaps.hex': gap_cases,
     'config.hex': config_cases,
+    'pause.hex': pause_cases,
 }
 
 

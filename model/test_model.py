@@ -8,8 +8,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases
-from mxu_model import (E4M3, E5M2, FP32_NAN, beat_update, fp8_decode, join_lanes, lanes,
-                       pack_a, pack_b, pack_c, product, round_fp32, unpack_d)
+from mxu_model import (CONFIG_RESET, E4M3, E5M2, FP32_NAN, beat_update, broadcast_source, decode_instr, fp8_decode,
+                       join_lanes, lanes, pack_a, pack_b, pack_c, permute_source, product, round_fp32, unpack_d)
 
 failures = []
 
@@ -314,6 +314,100 @@ def permutation():
     check('pattern 5 copies group 1', matrix(product(5 << 7, a_beats, b_beats, [0] * 32)), expected)
 
 
+# ROUTING TABLES OF THE INTERFACE NOTE
+
+# bcast_size, the bcast_block values of the row, source of row lanes 0 to 7
+BROADCAST_TABLE = (
+    (0, (0, 1, 2, 3, 4, 5, 6, 7), (0, 1, 2, 3, 4, 5, 6, 7)),
+    (1, (0, 2, 4, 6), (0, 1, 2, 3, 0, 1, 2, 3)),
+    (1, (1, 3, 5, 7), (4, 5, 6, 7, 4, 5, 6, 7)),
+    (2, (0, 4), (0, 1, 0, 1, 0, 1, 0, 1)),
+    (2, (1, 5), (2, 3, 2, 3, 2, 3, 2, 3)),
+    (2, (2, 6), (4, 5, 4, 5, 4, 5, 4, 5)),
+    (2, (3, 7), (6, 7, 6, 7, 6, 7, 6, 7)),
+    (3, (0,), (0, 0, 0, 0, 0, 0, 0, 0)),
+    (3, (1,), (1, 1, 1, 1, 1, 1, 1, 1)),
+    (3, (2,), (2, 2, 2, 2, 2, 2, 2, 2)),
+    (3, (3,), (3, 3, 3, 3, 3, 3, 3, 3)),
+    (3, (4,), (4, 4, 4, 4, 4, 4, 4, 4)),
+    (3, (5,), (5, 5, 5, 5, 5, 5, 5, 5)),
+    (3, (6,), (6, 6, 6, 6, 6, 6, 6, 6)),
+    (3, (7,), (7, 7, 7, 7, 7, 7, 7, 7)),
+)
+
+# b_pattern, source of column lanes 0 to 7
+PERMUTE_TABLE = (
+    (0, (0, 1, 2, 3, 4, 5, 6, 7)),
+    (1, (0, 1, 2, 3, 0, 1, 2, 3)),
+    (2, (4, 5, 6, 7, 4, 5, 6, 7)),
+    (3, (2, 3, 4, 5, 6, 7, 0, 1)),
+    (4, (0, 1, 0, 1, 0, 1, 0, 1)),
+    (5, (2, 3, 2, 3, 2, 3, 2, 3)),
+    (6, (4, 5, 4, 5, 4, 5, 4, 5)),
+    (7, (6, 7, 6, 7, 6, 7, 6, 7)),
+)
+
+# pass, its beats, first output row and first output column of its quadrant
+PASS_TABLE = (
+    (0, (0, 4, 8, 12, 16, 20, 24, 28), 0, 0),
+    (1, (1, 5, 9, 13, 17, 21, 25, 29), 0, 8),
+    (2, (2, 6, 10, 14, 18, 22, 26, 30), 8, 0),
+    (3, (3, 7, 11, 15, 19, 23, 27, 31), 8, 8),
+)
+
+
+@group
+def broadcast_table():
+    rows = sorted((size, block) for size, blocks, _ in BROADCAST_TABLE for block in blocks)
+    check('broadcast table holds every size with every block once',
+          rows, [(size, block) for size in range(4) for block in range(8)])
+    for size, blocks, sources in BROADCAST_TABLE:
+        for block in blocks:
+            check(f'broadcast size {size} block {block}', tuple(broadcast_source(r, size, block) for r in range(8)),
+                  sources)
+
+
+@group
+def permute_table():
+    check('permutation table holds every pattern once', [pattern for pattern, _ in PERMUTE_TABLE], list(range(8)))
+    for pattern, sources in PERMUTE_TABLE:
+        check(f'B pattern {pattern}', tuple(permute_source(c, pattern) for c in range(8)), sources)
+
+
+@group
+def routing_through_instruction():
+    # Byte 0 of A lane r holds r + 1 and of B lane c holds c + 1, against ones on the other side
+    numbered = [lane_values(range(1, 9))] * 32
+    ones = [lane_values([1] * 8)] * 32
+    for size, blocks, sources in BROADCAST_TABLE:
+        block = blocks[-1]
+        expected = [[gen_cases.fp32(8 * (sources[row % 8] + 1))] * 16 for row in range(16)]
+        check(f'instruction bits 3:2 = {size}, 6:4 = {block} route A rows',
+              matrix(product(size << 2 | block << 4, numbered, ones, [0] * 32)), expected)
+    for pattern, sources in PERMUTE_TABLE:
+        expected = [[gen_cases.fp32(8 * (sources[column % 8] + 1)) for column in range(16)] for _ in range(16)]
+        check(f'instruction bits 9:7 = {pattern} route B columns',
+              matrix(product(pattern << 7, ones, numbered, [0] * 32)), expected)
+
+
+@group
+def pass_quadrants():
+    # Byte 0 of every A lane of a pass holds one value per pass, so each quadrant of D sums 8 times its own value
+    values = (1, 2, 4, 8)
+    a_beats = [0] * 32
+    for p, beats, _, _ in PASS_TABLE:
+        for b in beats:
+            a_beats[b] = lane_values([values[p]] * 8)
+    ones = [lane_values([1] * 8)] * 32
+    expected = [[None] * 16 for _ in range(16)]
+    for p, _, first_row, first_column in PASS_TABLE:
+        for row in range(first_row, first_row + 8):
+            for column in range(first_column, first_column + 8):
+                expected[row][column] = gen_cases.fp32(8 * values[p])
+    check('pass table covers the output once', sum(value is None for row in expected for value in row), 0)
+    check('each pass fills its own quadrant', matrix(product(0, a_beats, ones, [0] * 32)), expected)
+
+
 @group
 def missing_beats():
     ones = [join_lanes([0x38383838] * 8)] * 32
@@ -372,6 +466,21 @@ def case_files():
               all(len(word) == 8 and all(digit in '0123456789abcdef' for digit in word) for word in lines), True)
         a_masks = [int(lines[1 + gen_cases.BLOCK_WORDS * index + 1], 16) for index in range(count)]
         check(f'{name} products start with a valid A beat', all(mask & 1 for mask in a_masks), True)
+
+
+@group
+def bcast_coverage():
+    cases = gen_cases.bcast_cases()
+    fields = [decode_instr(case.instr, config=CONFIG_RESET)[2:] for case in cases]
+    check('bcast.hex holds every size with every block',
+          sorted({(size, block) for size, block, _ in fields}),
+          [(size, block) for size in range(4) for block in range(8)])
+    check('bcast.hex holds every B pattern', sorted({pattern for _, _, pattern in fields}), list(range(8)))
+    for size in range(1, 4):
+        check(f'bcast.hex holds every B pattern with size {size}',
+              sorted({pattern for s, _, pattern in fields if s == size}), list(range(8)))
+    check('bcast.hex runs with both enables on', {case.config0 & 0x3 for case in cases}, {CONFIG_RESET & 0x3})
+    check('bcast.hex runs with both enables off', {case.config1 & 0x3 for case in cases}, {0x0})
 
 
 if failures:

@@ -50,6 +50,14 @@ module mxu_tb;
   localparam logic [15:0] STATUS_PENDING = 16'h0001;
   localparam logic [15:0] STATUS_DROPPED = 16'h0002;
 
+  // A write that must be dropped. It forces E4M3 A and E5M2 B, which changes the result of every
+  // config.hex product whose config1 is 0x0000.
+  localparam logic [15:0] REFUSED_CONFIG = 16'h0014;
+
+  // Cycles from a product's beat 0 to the pairs of CONFIG writes of the ring run
+  localparam int PAIR_POINTS = 6;
+  localparam int PAIR_OFFSETS [PAIR_POINTS] = '{2, 14, 26, 38, 50, 58};
+
   // SPECIAL VALUES
   localparam logic [31:0] NAN_A = 32'h7f7f_7f7f;   // E4M3 NaN in every byte
   localparam logic [31:0] ONE_B = 32'h3838_3838;   // E4M3 1.0 in every byte
@@ -60,7 +68,7 @@ module mxu_tb;
   // BENCH LIMITS
   localparam int MAX_EDGES = 8192;
   localparam int MAX_SLOTS = 256;
-  localparam int MAX_EPOCHS = 32;
+  localparam int MAX_EPOCHS = 128;
   localparam int RING_EDGES = 2048;
   localparam int RING_SLOTS = 8;
   localparam int MESSAGE_LIMIT = 40;
@@ -169,6 +177,7 @@ module mxu_tb;
   bit ring_ignored [RING_SLOTS];
   logic [31:0] ring_rx [RING_SLOTS];
   int ring_stamp [RING_SLOTS];
+  int ring_taken [RING_SLOTS];   // ring edge at which each flit was taken
   int ring_due [RING_EDGES];
   int ring_accept_from = NEVER;
   bit ring_stop = 1'b0;
@@ -179,10 +188,56 @@ module mxu_tb;
   int traffic_size = 0;
   int traffic_generation = 0;
   int traffic_generation_start = NEVER;
+  int traffic_origin = NEVER;  // beat 0 of one product, the others follow every PRODUCT_CYCLES
   bit traffic_stop = 1'b0;
 
+  // Core reset as the ring side sees it
+  int core_fall_edge = NEVER;       // first clk edge after rst_n falls
+  int core_fall_ring_edge = NEVER;  // ring_clk edges before rst_n falls
+  int reload_seen_fall = NEVER;     // core_fall_ring_edge of the last reset after which STATUS[0] read 0
+
+  // CONFIG bookkeeping of the reset runs
+  logic [15:0] ring_value = CONFIG_RESET;
+  bit expect_dropped = 1'b0;
+  int writes_taken = 0;
+  int last_settled = 0;
+
   // MESSAGES
+  // The message limit hides later steps of a long run, so each step keeps its own count and first message.
+  // A D beat counts against the step in which its product started.
+  localparam int MAX_STEPS = 64;
+  int step_count = 1;
+  int current_step = 0;
+  int error_step = NONE;
+  string step_label [MAX_STEPS] = '{default: "startup"};
+  int step_errors [MAX_STEPS] = '{default: 0};
+  string step_first [MAX_STEPS];
+  int product_step [MAX_SLOTS];
+
+  function automatic void begin_step(string label);
+    if (step_count >= MAX_STEPS) begin
+      fail("bench: too many steps");
+      return;
+    end
+    step_label[step_count] = label;
+    current_step = step_count;
+    step_count++;
+  endfunction
+
+  function automatic void report_steps();
+    for (int step = 0; step < step_count; step++)
+      if (step_errors[step] == 0)
+        $display("step %0d, %s: passed", step, step_label[step]);
+      else
+        $display("step %0d, %s: %0d errors, first at %s", step, step_label[step], step_errors[step], step_first[step]);
+  endfunction
+
   function automatic void fail(string text);
+    int step;
+    step = (error_step != NONE) ? error_step : current_step;
+    if (step_errors[step] == 0)
+      step_first[step] = $sformatf("edge %0d: %s", edge_count, text);
+    step_errors[step]++;
     error_count++;
     if (error_count <= MESSAGE_LIMIT)
       $display("ERROR (%0.3f ns, edge %0d): %s", $realtime, edge_count, text);
@@ -321,6 +376,7 @@ module mxu_tb;
     product_match[slot] = 0;
     product_report[slot] = 0;
     product_first_d[slot] = NONE;
+    product_step[slot] = current_step;
 
     for (at = start; at < start + BEAT_STEP * BEATS; at += BEAT_STEP) begin
       if (operand_slot[at] != NONE)
@@ -353,6 +409,8 @@ module mxu_tb;
   // rst_n falls after edge fall - 1 and rises after edge fall + cycles - 1, which is E0. Every product
   // scheduled so far loses its D beats from the fall on, and its beats after the fall are not sent.
   function automatic void add_core_reset(int fall, int cycles);
+    if (fall < edge_count + 2)
+      fail($sformatf("bench: core reset at edge %0d scheduled at edge %0d", fall, edge_count));
     for (int at = fall; at < fall + cycles; at++)
       reset_low[at] = 1'b1;
     for (int at = fall; at < MAX_EDGES; at++) begin
@@ -444,6 +502,25 @@ module mxu_tb;
       @(posedge clk);
   endtask
 
+  task automatic wait_edge(int at);
+    while (edge_count < at)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_ring_edge(int at);
+    while (ring_edge_count < at)
+      @(posedge ring_clk);
+  endtask
+
+  // Beat 0 of the first traffic product at or after an edge
+  function automatic int traffic_start_after(int at);
+    int start;
+    start = traffic_origin;
+    while (start < at)
+      start += PRODUCT_CYCLES;
+    return start;
+  endfunction
+
   // OPERAND AND C DRIVER
   task automatic drive_inputs(int at);
     int slot;
@@ -532,10 +609,12 @@ module mxu_tb;
       for (int column = 0; column < 8; column++)
         if (wrong[column]) begin
           expected = case_word(index, (product_report[slot] == 0 ? D0_BEAT_WORD : D1_BEAT_WORD) + 8 * beat + column);
+          error_step = product_step[slot];
           fail($sformatf("%s D beat %0d column %0d at edge %0d: expected %08h (CONFIG %04h), seen %08h",
                          product_name(slot), beat, column, at, expected,
                          case_word(index, product_report[slot] == 0 ? CONFIG0_WORD : CONFIG1_WORD),
                          d_data[32 * column +: 32]));
+          error_step = NONE;
         end
     end
 
@@ -570,8 +649,11 @@ module mxu_tb;
         continue;
       end
       if (due < at) begin
-        if (due < product_lost_from[slot])
+        if (due < product_lost_from[slot]) begin
+          error_step = product_step[slot];
           fail($sformatf("%s D beat %0d missing at edge %0d", product_name(slot), product_next[slot], due));
+          error_step = NONE;
+        end
         product_next[slot]++;
         continue;
       end
@@ -649,8 +731,10 @@ module mxu_tb;
   task automatic ring_burst(int count, string label);
     for (int i = 0; i <= count; i++) begin
       @(posedge ring_clk);
-      if (i > 0)
+      if (i > 0) begin
         ring_stamp[i - 1] = edge_count;
+        ring_taken[i - 1] = ring_edge_count;
+      end
       #(ring_period_ns * 0.25);
       if (i == count) begin
         ring_in_valid = 1'b0;
@@ -747,13 +831,28 @@ module mxu_tb;
     ring_accept_from = ring_edge_count + RING_FIRST_ACCEPT;
   endtask
 
+  // STATUS[0] may read 1 from the first ring edge after rst_n falls. It must read 1 from the fourth edge
+  // until the core has reloaded CONFIG, so the first 0 from that edge on ends the reset's window.
+  task automatic check_status_after_reset(logic [15:0] value, int taken, string label);
+    if (core_fall_ring_edge == NEVER || taken <= core_fall_ring_edge || reload_seen_fall == core_fall_ring_edge) begin
+      if (value[0] !== 1'b0)
+        fail($sformatf("ring %s at ring edge %0d: STATUS[0] reads 1 with no transfer and no core reset pending",
+                       label, taken));
+    end else if (value[0] === 1'b0 && taken >= core_fall_ring_edge + 4) begin
+      reload_seen_fall = core_fall_ring_edge;
+    end
+  endtask
+
   task automatic ring_background();
+    logic [15:0] value;
+    int stamp;
     ring_idle = 1'b0;
     ring_ready();
     while (!ring_stop) begin
       ring_expect_value(1'b0, ID_ADDRESS, 16'h0, RING_ID, "read ID");
       ring_expect_value(1'b0, CONFIG_ADDRESS, 16'h0, CONFIG_RESET, "read CONFIG");
-      ring_expect_value(1'b0, STATUS_ADDRESS, 16'h0, 16'h0, "read STATUS");
+      ring_access(1'b0, STATUS_ADDRESS, 16'h0, 16'h0, 16'hfffe, "read STATUS", value, stamp);
+      check_status_after_reset(value, ring_taken[0], "read STATUS");
       ring_put_forwarded(0, flit(1'b1, 3, CONFIG_ADDRESS, 16'h0000));
       ring_put_forwarded(1, flit(1'b0, 127, ID_ADDRESS, 16'h1234));
       ring_burst(2, "forwarding");
@@ -765,13 +864,24 @@ module mxu_tb;
   task automatic traffic_loop(int start, int lead);
     int picked_generation;
     int pick;
+    int accept_seen;
     picked_generation = NONE;
     pick = 0;
+    accept_seen = accept_from;
+    traffic_origin = start;
     while (!traffic_stop) begin
-      while (edge_count < start - lead - 4)
+      while (edge_count < start - lead - 4 && accept_from == accept_seen && !traffic_stop)
         @(posedge clk);
       if (traffic_stop)
         break;
+
+      // A core reset was scheduled, so the traffic starts again once the core accepts
+      if (accept_from != accept_seen) begin
+        accept_seen = accept_from;
+        start = accept_from + lead;
+        traffic_origin = start;
+        continue;
+      end
       if (picked_generation != traffic_generation) begin
         picked_generation = traffic_generation;
         traffic_generation_start = start;
@@ -873,6 +983,8 @@ module mxu_tb;
     finish_products();
     ring_stop = 1'b1;
     wait (ring_idle);
+    if (reload_seen_fall != core_fall_ring_edge)
+      fail("STATUS[0] never read 0 after the core reset");
   endtask
 
   task automatic run_gaps();
@@ -897,6 +1009,81 @@ module mxu_tb;
       start += gap[index % 6];
     end
     finish_products();
+  endtask
+
+  // Products with valids at 0 over beats 20 to 29 or 30 and 31, back to back at the lowest lead, the default
+  // lead and the highest lead for products back to back. Case 5 and case 7 are the beats that the collector
+  // sends after the pause of case 4 and case 6, which start the next product. NONE stands for the late B
+  // beats of case 2, which come alone and must be ignored.
+  task automatic run_pause();
+    int order [11] = '{0, 8, 1, 2, NONE, 3, 4, 5, 6, 7, 9};
+    int leads [3];
+    int start;
+    int last;
+    int last_lead;
+    load_cases("pause.hex");
+    if (case_count != 10) begin
+      fail($sformatf("pause.hex holds %0d products, not 10", case_count));
+      return;
+    end
+    leads = '{lead_min(), DEFAULT_LEAD, lead_max()};
+    start = accept_from + leads[0];
+    last = NONE;
+    last_lead = 0;
+    foreach (leads[pass]) begin
+
+      // The C beats of a higher lead must not meet those of the product before
+      if (last != NONE && start < last + BEATS - last_lead + leads[pass])
+        start = last + BEATS - last_lead + leads[pass];
+      foreach (order[position]) begin
+        if (order[position] == NONE) begin
+          for (int at = start; at < start + 10 * BEAT_STEP; at += BEAT_STEP)
+            stray_b[at] = 1'b1;
+          start += 10 * BEAT_STEP;
+          continue;
+        end
+        void'(add_product(order[position], start, leads[pass]));
+        last = start;
+        start += PRODUCT_CYCLES;
+      end
+      last_lead = leads[pass];
+    end
+    finish_products();
+  endtask
+
+  // Every bcast.hex product under the reset CONFIG, then again under its config1 once the ring has written it
+  task automatic run_bcast();
+    int start;
+    int stamp;
+    logic [15:0] value;
+    logic [31:0] config1;
+    load_cases("bcast.hex");
+    config1 = case_word(0, CONFIG1_WORD);
+    for (int index = 0; index < case_count; index++)
+      if (case_word(index, CONFIG1_WORD) != config1 || case_word(index, CONFIG0_WORD) != CONFIG_RESET)
+        fail($sformatf("bcast.hex case %0d does not share the CONFIG values of case 0", index));
+    start = accept_from + DEFAULT_LEAD;
+    for (int index = 0; index < case_count; index++) begin
+      void'(add_product(index, start, DEFAULT_LEAD));
+      start += PRODUCT_CYCLES;
+    end
+
+    // Written once the last product of the first pass has started
+    ring_ready();
+    wait_edge(start - PRODUCT_CYCLES + 1);
+    ring_access(1'b1, CONFIG_ADDRESS, config1[15:0], config1[15:0], 16'hffff, "write CONFIG", value, stamp);
+    add_epoch(config1[15:0], stamp);
+    wait_config_taken(1'b0, stamp);
+    settle_epoch(stamp);
+    if (start < edge_count + DEFAULT_LEAD + 4)
+      start = edge_count + DEFAULT_LEAD + 4;
+    for (int index = 0; index < case_count; index++) begin
+      void'(add_product(index, start, DEFAULT_LEAD));
+      start += PRODUCT_CYCLES;
+    end
+    finish_products();
+    if (products_config1 != case_count)
+      fail($sformatf("%0d products ran under config1 alone, not %0d", products_config1, case_count));
   endtask
 
   task automatic run_workload();
@@ -926,6 +1113,7 @@ module mxu_tb;
     int assert_stamp;
     logic [31:0] config1;
     bit found;
+    int start;
 
     load_cases("config.hex");
     phase_count = 0;
@@ -1009,6 +1197,24 @@ module mxu_tb;
           settle_epoch(stamp);
         end
 
+        // Two writes on consecutive ring cycles at points spread over a product, the first taken and the
+        // second dropped, against back-to-back products. The first writes alternate with the reset value.
+        switch_traffic(phase_cases[0], phase_size[0]);
+        for (int pair = 0; pair < PAIR_POINTS; pair++) begin
+          value = (pair % 2 == 0) ? phase_value[0] : CONFIG_RESET;
+          start = traffic_start_after(edge_count + 8);
+          wait_edge(start + PAIR_OFFSETS[pair]);
+          ring_put(0, flit(1'b1, 0, CONFIG_ADDRESS, value), flit(1'b1, 127, CONFIG_ADDRESS, value));
+          ring_put(1, flit(1'b1, 0, CONFIG_ADDRESS, REFUSED_CONFIG), flit(1'b1, 127, CONFIG_ADDRESS, value));
+          ring_put(2, flit(1'b0, 0, STATUS_ADDRESS, 16'h0),
+                   flit(1'b0, 127, STATUS_ADDRESS, STATUS_PENDING | STATUS_DROPPED));
+          ring_burst(3, $sformatf("two writes %0d cycles into a product", PAIR_OFFSETS[pair]));
+          add_epoch(value, ring_stamp[0]);
+          wait_config_taken(1'b1, stamp);
+          settle_epoch(stamp);
+          ring_expect_value(1'b0, CONFIG_ADDRESS, 16'h0, value, "read CONFIG after two writes");
+        end
+
         // Ring reset alone while products run under a written CONFIG
         switch_traffic(phase_cases[0], phase_size[0]);
         ring_access(1'b1, CONFIG_ADDRESS, phase_value[0], phase_value[0], 16'hffff, "write CONFIG", value, stamp);
@@ -1044,7 +1250,447 @@ module mxu_tb;
     finish_products();
   endtask
 
+  // CONFIG TRANSFER AGAINST RESETS
+  localparam int SHORT_RESET = 2;
+  localparam int LONG_RESET = 80;
+  localparam int SHORT_RING_RESET = 2;
+  localparam int LONG_RING_RESET = 8;
+  localparam int STATUS_POLLS = 60;
+
+  // Handshake phase in which a reset falls
+  localparam int PHASE_IDLE = 0;      // no transfer since the last one settled
+  localparam int PHASE_UNSEEN = 1;    // request raised, not yet through the core's synchronizer
+  localparam int PHASE_WAITING = 2;   // core holds the request until the product boundary
+  localparam int PHASE_ACKED = 3;     // core loaded and raised the acknowledge, ring has not seen it
+  localparam int PHASE_DROPPED = 4;   // ring dropped the request, core acknowledge still high
+  localparam int PHASE_RELEASED = 5;  // core dropped the acknowledge, ring still pending
+  localparam int PHASE_DONE = 6;      // handshake over and STATUS[0] read 0
+  localparam int PHASES = 7;
+
+  string phase_name [PHASES] = '{"idle", "unseen", "waiting", "acked", "dropped", "released", "done"};
+  int phase_parity [PHASES];          // bit 0: after an even number of writes, bit 1: after an odd number
+  logic [15:0] reset_run_value = CONFIG_RESET;
+
+  // A word that waits for a product boundary is loaded at the edge after the product's last beat.
+  function automatic int load_edge(int start);
+    return start + BEAT_STEP * (BEATS - 1) + 1;
+  endfunction
+
+  // Fewest clk edges from a traffic product's beat 0 to a reset that falls in each phase
+  function automatic int fall_offset(int phase);
+    case (phase)
+      PHASE_UNSEEN:   return 6;
+      PHASE_WAITING:  return 12;
+      PHASE_ACKED:    return load_edge(0) + 2;
+      PHASE_DROPPED:  return load_edge(0) + 12;
+      PHASE_RELEASED: return load_edge(0) + 12;
+      default:        return 6;
+    endcase
+  endfunction
+
+  task automatic config_write(logic [15:0] value, string label, output int stamp);
+    logic [15:0] seen;
+    ring_access(1'b1, CONFIG_ADDRESS, value, value, 16'hffff, label, seen, stamp);
+    add_epoch(value, stamp);
+    ring_value = value;
+    expect_dropped = 1'b0;
+    writes_taken++;
+  endtask
+
+  task automatic poll_status(string label, output int stamp);
+    logic [15:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      ring_access(1'b0, STATUS_ADDRESS, 16'h0, expect_dropped ? STATUS_DROPPED : 16'h0, STATUS_DROPPED, label, value,
+                  stamp);
+      polls++;
+    end while (value[0] !== 1'b0 && polls < STATUS_POLLS);
+    if (value[0] !== 1'b0)
+      fail($sformatf("%s: STATUS[0] still reads 1 after %0d reads", label, STATUS_POLLS));
+  endtask
+
+  // Products that start after the STATUS read of 0 must use the ring's CONFIG.
+  task automatic settle_ring_value(string label);
+    int stamp;
+    poll_status({label, ", STATUS poll"}, stamp);
+    settle_epoch(stamp);
+    last_settled = stamp;
+    ring_expect_value(1'b0, CONFIG_ADDRESS, 16'h0, ring_value, {label, ", read CONFIG"});
+  endtask
+
+  // A core reset hides the D beats of every product in flight. The first product that starts after the last
+  // settled read is the one that shows the settled value, so the reset waits until it has drained.
+  task automatic settled_product(output int slot, output int earliest);
+    slot = NONE;
+    while (slot == NONE) begin
+      for (int index = 0; index < product_count && slot == NONE; index++)
+        if (product_start[index] > last_settled && product_lost_from[index] == NEVER)
+          slot = index;
+      if (slot == NONE)
+        @(posedge clk);
+    end
+    earliest = product_start[slot] + D_LATENCY + BEATS;
+  endtask
+
+  // Nothing may change the CONFIG value before a product has started under the settled one.
+  task automatic bind_settled_value(output int slot, output int earliest);
+    settled_product(slot, earliest);
+    wait_edge(product_start[slot] + 1);
+  endtask
+
+  // The core cannot load a word before its reset has ended, so STATUS[0] must still read 1 until then.
+  function automatic void check_settled_after_reset(int fall, int cycles, string label);
+    if (last_settled < fall + cycles)
+      fail($sformatf("%s: STATUS[0] read 0 at edge %0d, while rst_n was low from edge %0d to edge %0d", label,
+                     last_settled, fall, fall + cycles - 1));
+  endfunction
+
+  function automatic void check_settled_product(int slot, string label);
+    if (product_first_d[slot] == NONE || product_next[slot] < BEATS)
+      fail($sformatf("bench: %s falls before %s has drained", label, product_name(slot)));
+  endfunction
+
+  function automatic void note_parity(int phase, string label);
+    phase_parity[phase] |= (writes_taken % 2 == 0) ? 1 : 2;
+    $display("%s at edge %0d, after %0d CONFIG writes", label, edge_count, writes_taken);
+  endfunction
+
+  task automatic core_reset_case(int phase, int cycles, bit restore, bit refuse);
+    string label;
+    int slot;
+    int earliest;
+    int start;
+    int fall;
+    int stamp;
+    int mark;
+    int first_read;
+    label = $sformatf("%s core reset of %0d cycles", phase_name[phase], cycles);
+    bind_settled_value(slot, earliest);
+    if (restore) begin
+      begin_step(label);
+      config_write(CONFIG_RESET, {label, ", restore CONFIG"}, stamp);
+      settle_ring_value({label, ", restore"});
+      bind_settled_value(slot, earliest);
+    end
+
+    // Reset in the chosen phase
+    if (phase == PHASE_IDLE) begin
+      wait_edge(earliest);
+      if (!restore)
+        begin_step(label);
+      note_parity(phase, label);
+      fall = edge_count + 4;
+    end else begin
+      start = traffic_start_after(earliest - fall_offset(phase) > edge_count + 8 ? earliest - fall_offset(phase)
+                                                                                   : edge_count + 8);
+      wait_edge(start + 4);
+      if (!restore)
+        begin_step(label);
+      note_parity(phase, label);
+      if (phase == PHASE_UNSEEN) begin
+        fork
+          config_write(reset_run_value, {label, ", write CONFIG"}, stamp);
+          begin
+            // The write is taken at the second ring edge from here
+            repeat (2) @(posedge ring_clk);
+            fall = edge_count + 2;
+            add_core_reset(fall, cycles);
+          end
+        join
+      end else begin
+        config_write(reset_run_value, {label, ", write CONFIG"}, stamp);
+        case (phase)
+          PHASE_WAITING: fall = edge_count + 2;
+          PHASE_ACKED:   fall = load_edge(start) + 2;
+          PHASE_DROPPED, PHASE_RELEASED: begin
+            // The ring sees the acknowledge at its second edge after the load and drops the request at the third
+            wait_edge(load_edge(start));
+            mark = ring_edge_count;
+            wait_ring_edge(mark + 3);
+            fall = edge_count + (phase == PHASE_DROPPED ? 2 : 5);
+          end
+          default: begin
+            settle_ring_value(label);
+            fall = edge_count + 4;
+          end
+        endcase
+      end
+    end
+    if (fall < earliest)
+      fail($sformatf("bench: %s at edge %0d comes before edge %0d", label, fall, earliest));
+    if (phase == PHASE_WAITING && fall >= load_edge(start))
+      fail($sformatf("bench: %s at edge %0d comes after the load at edge %0d", label, fall, load_edge(start)));
+    if (phase != PHASE_UNSEEN)
+      add_core_reset(fall, cycles);
+    add_epoch(CONFIG_RESET, fall);
+    add_epoch(ring_value, fall);
+    while (core_fall_edge != fall)
+      @(posedge clk);
+    check_settled_product(slot, label);
+
+    // STATUS[0] from the fourth ring edge after rst_n falls, and a write that it refuses
+    first_read = core_fall_ring_edge + 4;
+    if (ring_edge_count > first_read - 2)
+      fail($sformatf("bench: %s, ring edge %0d passed before the first STATUS read", label, ring_edge_count));
+    wait_ring_edge(first_read - 2);
+    ring_put(0, flit(1'b0, 0, STATUS_ADDRESS, 16'h0),
+             flit(1'b0, 127, STATUS_ADDRESS, STATUS_PENDING | (expect_dropped ? STATUS_DROPPED : 16'h0)));
+    if (refuse) begin
+      ring_put(1, flit(1'b1, 0, CONFIG_ADDRESS, REFUSED_CONFIG), flit(1'b1, 127, CONFIG_ADDRESS, ring_value));
+      ring_put(2, flit(1'b0, 0, STATUS_ADDRESS, 16'h0),
+               flit(1'b0, 127, STATUS_ADDRESS, STATUS_PENDING | STATUS_DROPPED));
+      ring_burst(3, {label, ", write while STATUS[0] is 1"});
+      if (ring_rx[2][0] !== 1'b1)
+        fail($sformatf("%s: STATUS[0] read 0 right after the write, so its refusal went unchecked", label));
+      expect_dropped = 1'b1;
+    end else begin
+      ring_burst(1, {label, ", STATUS at the fourth ring edge"});
+    end
+    if (ring_taken[0] != first_read)
+      fail($sformatf("bench: %s, first STATUS read at ring edge %0d, not %0d", label, ring_taken[0], first_read));
+    settle_ring_value(label);
+    check_settled_after_reset(fall, cycles, label);
+  endtask
+
+  task automatic ring_reset_case(int phase, int cycles);
+    string label;
+    int start;
+    int stamp;
+    int mark;
+    label = $sformatf("%s ring reset of %0d ring cycles", phase_name[phase], cycles);
+    start = traffic_start_after(edge_count + 8);
+    wait_edge(start + 4);
+    begin_step(label);
+    note_parity(phase, label);
+    config_write(reset_run_value, {label, ", write CONFIG"}, stamp);
+    case (phase)
+      PHASE_ACKED: begin
+        wait_edge(load_edge(start));
+      end
+      PHASE_DROPPED: begin
+        wait_edge(load_edge(start));
+        mark = ring_edge_count;
+        wait_ring_edge(mark + 2);
+      end
+      PHASE_DONE: begin
+        settle_ring_value(label);
+      end
+      default: ;
+    endcase
+
+    // The pulse falls a quarter period after the next ring edge
+    ring_reset_pulse(cycles, stamp);
+    add_epoch(CONFIG_RESET, stamp);
+    ring_value = CONFIG_RESET;
+    expect_dropped = 1'b0;
+    ring_ready();
+    settle_ring_value(label);
+  endtask
+
+  // Core and ring resets that overlap, after which the core must end with the reset value
+  task automatic overlap_case(bit core_first);
+    string label;
+    int slot;
+    int earliest;
+    int start;
+    int fall;
+    int stamp;
+    int ring_stamp_value;
+    label = core_first ? "long core reset after the acknowledge, ring reset inside it"
+                       : "long ring reset while requested, core reset inside it";
+    settled_product(slot, earliest);
+    if (core_first) begin
+      start = traffic_start_after(earliest - fall_offset(PHASE_ACKED) > edge_count + 8
+                                  ? earliest - fall_offset(PHASE_ACKED) : edge_count + 8);
+      wait_edge(start + 4);
+      begin_step(label);
+      note_parity(PHASE_ACKED, label);
+      config_write(reset_run_value, {label, ", write CONFIG"}, stamp);
+      fall = load_edge(start) + 2;
+      add_core_reset(fall, LONG_RESET);
+      add_epoch(CONFIG_RESET, fall);
+      add_epoch(ring_value, fall);
+      while (core_fall_edge != fall)
+        @(posedge clk);
+      wait_ring_edge(core_fall_ring_edge + 2);
+      ring_reset_pulse(SHORT_RING_RESET, ring_stamp_value);
+    end else begin
+      start = traffic_start_after(earliest > edge_count + 8 ? earliest : edge_count + 8);
+      wait_edge(start + 4);
+      begin_step(label);
+      note_parity(PHASE_WAITING, label);
+      config_write(reset_run_value, {label, ", write CONFIG"}, stamp);
+      fork
+        ring_reset_pulse(LONG_RING_RESET, ring_stamp_value);
+        begin
+          wait (ring_rst_n === 1'b0);
+          fall = edge_count + 10;
+          add_core_reset(fall, SHORT_RESET);
+          add_epoch(CONFIG_RESET, fall);
+        end
+      join
+    end
+    if (fall < earliest)
+      fail($sformatf("bench: %s at edge %0d comes before edge %0d", label, fall, earliest));
+    check_settled_product(slot, label);
+    add_epoch(CONFIG_RESET, ring_stamp_value);
+    ring_value = CONFIG_RESET;
+    expect_dropped = 1'b0;
+    ring_ready();
+    settle_ring_value(label);
+    check_settled_after_reset(fall, core_first ? LONG_RESET : SHORT_RESET, label);
+  endtask
+
+  // Traffic of the config.hex products that share the config1 of case 0
+  task automatic pick_reset_traffic(output bit found);
+    logic [31:0] config1;
+    load_cases("config.hex");
+    config1 = case_word(0, CONFIG1_WORD);
+    reset_run_value = config1[15:0];
+    traffic_size = 0;
+    for (int index = 0; index < case_count && traffic_size < 16; index++) begin
+      config1 = case_word(index, CONFIG1_WORD);
+      if (config1[15:0] == reset_run_value) begin
+        traffic_cases[traffic_size] = index;
+        traffic_size++;
+      end
+    end
+    if (reset_run_value == CONFIG_RESET || reset_run_value == REFUSED_CONFIG) begin
+      fail("config.hex case 0 needs a config1 apart from the reset value and the refused value");
+      found = 1'b0;
+      return;
+    end
+    found = 1'b1;
+  endtask
+
+  // The ring takes its first flit at R3 while the resend of the reset value is still to come.
+  task automatic first_flit_after_ring_reset(bit write, string label);
+    int stamp;
+    ring_reset_pulse(SHORT_RING_RESET, stamp);
+    add_epoch(CONFIG_RESET, stamp);
+    ring_value = CONFIG_RESET;
+    expect_dropped = 1'b0;
+    wait_ring_edge(ring_accept_from - 2);
+    if (write) begin
+      ring_put(0, flit(1'b1, 0, CONFIG_ADDRESS, REFUSED_CONFIG), flit(1'b1, 127, CONFIG_ADDRESS, CONFIG_RESET));
+      ring_put(1, flit(1'b0, 0, STATUS_ADDRESS, 16'h0),
+               flit(1'b0, 127, STATUS_ADDRESS, STATUS_PENDING | STATUS_DROPPED));
+      ring_burst(2, label);
+      expect_dropped = 1'b1;
+    end else begin
+      ring_put(0, flit(1'b0, 0, STATUS_ADDRESS, 16'h0), flit(1'b0, 127, STATUS_ADDRESS, STATUS_PENDING));
+      ring_burst(1, label);
+    end
+    if (ring_taken[0] != ring_accept_from)
+      fail($sformatf("bench: %s at ring edge %0d, not %0d", label, ring_taken[0], ring_accept_from));
+    settle_ring_value(label);
+  endtask
+
+  task automatic run_ring_first_flit();
+    int stamp;
+    int slot;
+    int earliest;
+    bit found;
+    pick_reset_traffic(found);
+    if (!found)
+      return;
+    fork
+      traffic_loop(accept_from + DEFAULT_LEAD, DEFAULT_LEAD);
+      begin
+        ring_ready();
+        poll_status("startup", stamp);
+        config_write(reset_run_value, "write CONFIG", stamp);
+        settle_ring_value("write CONFIG");
+        first_flit_after_ring_reset(1'b0, "STATUS in the first flit after a ring reset");
+        bind_settled_value(slot, earliest);
+        config_write(reset_run_value, "write CONFIG", stamp);
+        settle_ring_value("write CONFIG");
+
+        // Every product starts before the last reset, so a write that gets through changes none of them
+        traffic_stop = 1'b1;
+        wait_edge(product_start[product_count - 1] + 1);
+        first_flit_after_ring_reset(1'b1, "CONFIG write in the first flit after a ring reset");
+      end
+    join
+    finish_products();
+  endtask
+
+  task automatic run_config_reset();
+    int stamp;
+    int slot;
+    int earliest;
+    bit found;
+    pick_reset_traffic(found);
+    if (!found)
+      return;
+    for (int phase = 0; phase < PHASES; phase++)
+      phase_parity[phase] = 0;
+
+    fork
+      traffic_loop(accept_from + DEFAULT_LEAD, DEFAULT_LEAD);
+      begin
+        ring_ready();
+        poll_status("startup", stamp);
+        config_write(reset_run_value, "first write", stamp);
+        settle_ring_value("first write");
+
+        // Core reset alone
+        core_reset_case(PHASE_IDLE, SHORT_RESET, 1'b0, 1'b1);
+        core_reset_case(PHASE_IDLE, LONG_RESET, 1'b0, 1'b1);
+        core_reset_case(PHASE_UNSEEN, SHORT_RESET, 1'b1, 1'b0);
+        core_reset_case(PHASE_UNSEEN, LONG_RESET, 1'b0, 1'b0);
+        core_reset_case(PHASE_WAITING, SHORT_RESET, 1'b0, 1'b0);
+        core_reset_case(PHASE_WAITING, LONG_RESET, 1'b0, 1'b0);
+        core_reset_case(PHASE_ACKED, SHORT_RESET, 1'b1, 1'b0);
+        core_reset_case(PHASE_ACKED, LONG_RESET, 1'b0, 1'b0);
+        core_reset_case(PHASE_ACKED, LONG_RESET, 1'b1, 1'b0);
+        core_reset_case(PHASE_DROPPED, SHORT_RESET, 1'b0, 1'b0);
+        core_reset_case(PHASE_DROPPED, LONG_RESET, 1'b0, 1'b0);
+        core_reset_case(PHASE_RELEASED, SHORT_RESET, 1'b0, 1'b0);
+        core_reset_case(PHASE_RELEASED, LONG_RESET, 1'b0, 1'b0);
+        core_reset_case(PHASE_DONE, SHORT_RESET, 1'b0, 1'b0);
+        core_reset_case(PHASE_DONE, LONG_RESET, 1'b0, 1'b0);
+
+        // Ring reset alone
+        ring_reset_case(PHASE_WAITING, SHORT_RING_RESET);
+        ring_reset_case(PHASE_WAITING, LONG_RING_RESET);
+        ring_reset_case(PHASE_ACKED, SHORT_RING_RESET);
+        ring_reset_case(PHASE_DROPPED, SHORT_RING_RESET);
+        ring_reset_case(PHASE_DONE, SHORT_RING_RESET);
+
+        // Both
+        overlap_case(1'b1);
+        overlap_case(1'b0);
+
+        // No transfer again, after an even number of writes
+        bind_settled_value(slot, earliest);
+        begin_step("writes before the last idle reset");
+        for (int write = 0; write < 2; write++) begin
+          config_write(reset_run_value, "last writes", stamp);
+          settle_ring_value("last writes");
+        end
+        core_reset_case(PHASE_IDLE, LONG_RESET, 1'b0, 1'b1);
+        wait_core_edges(PRODUCT_CYCLES + DEFAULT_LEAD);
+        traffic_stop = 1'b1;
+      end
+    join
+    finish_products();
+    report_steps();
+    for (int phase = PHASE_IDLE; phase < PHASE_DONE + 1; phase++)
+      $display("phase %s: reset after an even number of writes %0d, after an odd number %0d", phase_name[phase],
+               phase_parity[phase][0], phase_parity[phase][1]);
+  endtask
+
   // MAIN
+  task automatic reset_watch();
+    forever begin
+      @(negedge rst_n);
+      core_fall_edge = edge_count + 1;
+      core_fall_ring_edge = ring_edge_count;
+    end
+  endtask
+
   task automatic watchdog();
     #(period_ns * (MAX_EDGES - 64));
     fail("watchdog: the run did not finish");
@@ -1087,6 +1733,7 @@ module mxu_tb;
       d_monitor();
       ring_monitor();
       ring_startup();
+      reset_watch();
       watchdog();
     join_none
 
@@ -1094,13 +1741,16 @@ module mxu_tb;
              lead_min(), lead_max());
     case (test_name)
       "arith":       run_back_to_back("arith.hex", DEFAULT_LEAD, 1);
-      "bcast":       run_back_to_back("bcast.hex", DEFAULT_LEAD, 1);
+      "bcast":       run_bcast();
       "lead_min":    run_back_to_back("random.hex", lead_min(), 1);
       "lead_max":    run_back_to_back("random.hex", lead_max(), 1);
       "after_reset": run_after_reset();
       "core_reset":  run_core_reset();
       "ring":        run_ring();
+      "config_reset": run_config_reset();
+      "ring_first_flit": run_ring_first_flit();
       "gaps":        run_gaps();
+      "pause":       run_pause();
       "workload":    run_workload();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
