@@ -59,6 +59,7 @@ module mxu
   logic                         config_request;
   logic [CONFIG_BITS-1:0]       config_word;
   logic                         config_ack;
+  logic                         config_stale;
   logic [ROWS*SELECT_BITS-1:0]  a_select;
   logic [COLS*SELECT_BITS-1:0]  b_select;
   logic                         a_keep;
@@ -76,6 +77,7 @@ module mxu
     .config_request (config_request),
     .config_word    (config_word),
     .config_ack     (config_ack),
+    .config_stale   (config_stale),
     .accept         (accept),
     .a_select       (a_select),
     .b_select       (b_select),
@@ -191,7 +193,8 @@ module mxu
     .ring_out_data  (ring_out_data),
     .config_request (config_request),
     .config_word    (config_word),
-    .config_ack     (config_ack)
+    .config_ack     (config_ack),
+    .config_stale   (config_stale)
   );
 
   // ARRAY WIRING

@@ -14,6 +14,7 @@ module mxu_decode
   input  logic                          config_request,  // ring_clk domain
   input  logic [CONFIG_BITS-1:0]        config_word,     // held by the ring while requested
   output logic                          config_ack,
+  output logic                          config_stale,    // set by a core reset until a word is loaded
 
   // RESET FLUSH
   output logic                          accept,
@@ -101,7 +102,6 @@ module mxu_decode
   // ACTIVE CONFIGURATION
   logic [CONFIG_BITS-1:0] config_active;
   logic                   request_sync;
-  logic                   reload;
   logic                   boundary;
   logic                   config_load;
 
@@ -111,22 +111,22 @@ module mxu_decode
     .sync_out (request_sync)
   );
 
-  // A reset in mid-transfer reloads the held word afterwards, because the
-  // acknowledge may already have been raised for the value that was lost.
+  // After a core reset the stale flag asks the ring to send CONFIG again. The word is also loaded while the
+  // acknowledge is still high from before the reset, because the ring holds it until it sees the acknowledge low.
   assign boundary = !in_window || (window_now >= WINDOW_BITS'(LAST_BEAT_CYCLE));
-  assign config_load = boundary && ((request_sync && !config_ack) || (reload && (request_sync || config_ack)));
+  assign config_load = boundary && request_sync && (!config_ack || config_stale);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_active <= CONFIG_RESET[CONFIG_BITS-1:0];
       config_ack <= config_ack && request_sync;
-      reload <= request_sync || config_ack;
+      config_stale <= 1'b1;
     end else begin
       if (config_load) begin
         config_active <= config_word;
         config_ack <= 1'b1;
-        reload <= 1'b0;
-      end else if (!request_sync && !reload) begin
+        config_stale <= 1'b0;
+      end else if (!request_sync) begin
         config_ack <= 1'b0;
       end
     end

@@ -15,7 +15,8 @@ module mxu_ring
   // CONFIG CROSSING
   output logic                   config_request,
   output logic [CONFIG_BITS-1:0] config_word,
-  input  logic                   config_ack       // clk domain
+  input  logic                   config_ack,      // clk domain
+  input  logic                   config_stale     // clk domain
 );
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -36,7 +37,9 @@ module mxu_ring
 
   // HANDSHAKE STATE
   logic                   ack_sync;
+  logic                   stale_sync;
   logic                   pending;
+  logic                   busy;
   logic                   resend;
   logic                   dropped;
   logic [CONFIG_BITS-1:0] config_held;
@@ -47,7 +50,14 @@ module mxu_ring
     .sync_out (ack_sync)
   );
 
+  mxu_sync u_stale_sync (
+    .clk      (ring_clk),
+    .async_in (config_stale),
+    .sync_out (stale_sync)
+  );
+
   assign pending = config_request || ack_sync;
+  assign busy = pending || resend || stale_sync;
 
   // REGISTER ACCESS
   logic                   served;
@@ -60,18 +70,19 @@ module mxu_ring
 
   assign served = ring_rst_n && ring_in_valid && (flit_hops == '0);
   assign config_write = served && flit_write && (flit_address == ADDRESS_CONFIG);
-  assign write_taken = config_write && !pending;
-  assign write_dropped = config_write && pending;
+  assign write_taken = config_write && !busy;
+  assign write_dropped = config_write && busy;
 
-  // After a ring reset the reset value is sent once the old transfer is over.
-  assign start = write_taken || (ring_rst_n && resend && !pending);
+  // After a ring reset the reset value is sent once the old transfer is over, and after a core reset the held
+  // word is sent again.
+  assign start = write_taken || (ring_rst_n && (resend || stale_sync) && !pending);
   assign start_word = write_taken ? flit_data[CONFIG_BITS-1:0] : config_held;
 
   always_comb begin
     case (flit_address)
       ADDRESS_ID:     read_data = RING_ID;
       ADDRESS_CONFIG: read_data = 16'(write_taken ? flit_data[CONFIG_BITS-1:0] : config_held);
-      ADDRESS_STATUS: read_data = {14'd0, dropped, pending};
+      ADDRESS_STATUS: read_data = {14'd0, dropped, busy};
       default:        read_data = 16'd0;
     endcase
   end

@@ -38,8 +38,8 @@ reason = "outside pins, released through a reset synchronizer in each domain"
 # CONFIG TRANSFER
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.config_request", "u_decode.config_ack"]
-reason = "four-phase request and acknowledge of the CONFIG transfer"
+from = ["u_ring.config_request", "u_decode.config_ack", "u_decode.config_stale"]
+reason = "four-phase request and acknowledge of the CONFIG transfer, and the core's request to resend CONFIG after its reset"
 
 [[crossing]]
 scheme = "qualified"
