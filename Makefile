@@ -62,7 +62,7 @@ early: tile-ci
 ci: model-test reset-xcheck bench mutants early tile-equiv
 	$(MAKE) floorplan-check $(CI_TILE)
 
-signoff-tile: tile-views tile-gds
+signoff-tile: tile-views tile-gds $(TOP_BUILD)/tile_feeds.toml
 	signoff run signoff/mxu_tile.toml
 
 signoff-top: top-final
@@ -87,4 +87,8 @@ pictures: doc/mxu_tile.png doc/mxu.png
 
 # The top's supply feed points for the drop check, committed beside the sign-off configuration.
 signoff/mxu_bumps.toml: $(TOP_BUILD)/bumps.toml
+	cp $< $@
+
+# The tile's supply feed points, where the top's grid lands on it.
+signoff/mxu_tile_feeds.toml: $(TOP_BUILD)/tile_feeds.toml
 	cp $< $@

@@ -115,6 +115,11 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/final.def flow/top/bumps.py
 	$(PYTHON) flow/top/bumps.py --def $< --out $@
 
+# TILE FEED POINTS
+# The tile's drop check is fed where the top's M6 straps land on its M5 straps, read from the top's grid.
+$(TOP_BUILD)/tile_feeds.toml: $(TOP_BUILD)/2_floorplan.odb $(TILE_LEF) flow/top/tile_feeds.py
+	$(PYTHON) flow/top/tile_feeds.py --def $(TOP_BUILD)/2_floorplan.def --lef $(TILE_LEF) --out $@
+
 # EARLY SIGN-OFF
 top-early: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/mxu.toml --early $(TOP_BUILD)/3_place.def
@@ -122,4 +127,4 @@ top-early: $(TOP_BUILD)/3_place.odb
 top-clean:
 	rm -rf $(TOP_BUILD)/stamps $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/*.odb \
 	  $(TOP_BUILD)/*.def $(TOP_BUILD)/*.v $(TOP_BUILD)/*.png $(TOP_BUILD)/*.spef $(TOP_BUILD)/*.gds \
-	  $(TOP_BUILD)/bumps.toml
+	  $(TOP_BUILD)/bumps.toml $(TOP_BUILD)/tile_feeds.toml

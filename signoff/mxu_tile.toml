@@ -1,4 +1,4 @@
-include = "signoff/mxu_tile.limits.toml"
+include = ["signoff/mxu_tile.limits.toml", "signoff/mxu_tile_feeds.toml"]
 design = "designs/mxu_tile.json"
 
 [files]
@@ -53,3 +53,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+[[rebuilt]]
+committed = "signoff/mxu_tile_feeds.toml"
+built = "build/mxu/tile_feeds.toml"
