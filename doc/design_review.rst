@@ -7,6 +7,13 @@ below came with a failing case. The plan was fixed for each, and the fix is
 part of the specification. A row is closed only when the test or run that
 covers it exists and passes. Runs are the testbench's ``+test=`` names.
 
+A second reading of the plan, after both levels were signed off, gave five
+more cases (R10 to R14). Each was tried on the design as it stood with a new
+test or check. R10 failed and was fixed in the RTL. The others held for the
+plan, which left them open, but the specification had already settled R11
+and R12, and had settled R13 by formula. R14 held for the tile's sign-off
+configuration and was fixed there.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 20 8
@@ -114,3 +121,75 @@ covers it exists and passes. Runs are the testbench's ``+test=`` names.
      - ``arith``: the case expecting 0x50440000, and the same with mixed
        signs
      - closed: passes
+   * - R10
+     - A reset of one domain alone during a CONFIG transfer. With the plan's
+       toggles, a core reset after an odd number of writes clears the
+       acknowledge and the core's copy, so the pending word is never loaded
+       while the ring takes it as done. In this design's four-phase
+       handshake the same loss came from an 80-cycle core reset begun after
+       the core had raised its acknowledge: the handshake finished during
+       the reset, the core kept 0x0003 and the ring reported the write as
+       taken. STATUS[0] also read 0 in the first flit after a ring reset, so
+       a write there skipped the resend of the reset value.
+     - high
+     - A core reset sets a stale flag that crosses to the ring, which sends
+       its CONFIG again, and the core loads it after the reset in any phase
+       of the handshake. Writes are refused while the flag is seen or the
+       ring's reset value waits to be resent. The interface note gives
+       STATUS[0] across both resets.
+     - ``config_reset``: core reset alone at seven phases of a transfer,
+       2 and 80 cycles long, after odd and even write counts, ring resets
+       with the request at 1, both resets overlapping; ``ring_first_flit``
+     - closed: both runs fail on the RTL before the fix and pass after it
+   * - R11
+     - A pause in the operand beats. The plan neither allows nor forbids
+       one. If a 20-cycle pause before beat 30 moved the beats, pass 2's C
+       would be read outside its window and the drain would send the
+       previous product's values as valid.
+     - medium
+     - Already settled in the specification: beat cycles, C bounds and D
+       cycles count from the product's first cycle, so the ports cannot
+       pause. A beat not ready is sent with its valid at 0 and counts as
+       zero lanes, and a late beat starts the next product. The interface
+       note now says so in words.
+     - ``pause``: valids at 0 over beats 20 to 29, or 30 and 31, late beats
+       sent after the pause, at the lowest, default and highest C lead
+     - closed: passes, every D beat in value and cycle
+   * - R12
+     - A second CONFIG write while the first is pending. The plan gives the
+       ring no outcome for it, so the held word could change while the core
+       samples it, or the write could vanish unseen.
+     - medium
+     - Already settled: the held word never changes while a transfer is
+       pending, a later write is dropped and sets STATUS[1], and its response
+       carries the held word. The interface note now states the case of
+       writes on consecutive ring cycles.
+     - ``ring``: a second write on the next ring cycle, at six points of a
+       product against back-to-back products, every result checked
+     - closed: passes
+   * - R13
+     - The broadcast's size and block fields, the B patterns and the pass
+       order each have two readings in the plan (size 1 with block 1 as
+       rows 2 and 3 repeated, or as rows 1, 3, 5 and 7 doubled), so the RTL
+       and model could agree with each other and not with the compiler.
+     - medium
+     - The interface note had a formula for each and now also gives tables:
+       the source lane of every row lane for each size and block, the
+       source of every column lane for each pattern, and each pass's
+       quadrant and beats.
+     - the model's tests hold it to the tables typed in as literals, and
+       ``bcast`` checks the RTL against the model for every size with every
+       block and every pattern, with the enables on and off
+     - closed: passes
+   * - R14
+     - The tile's drop check was fed along its whole M5 straps, and the
+       top's ends where its M6 straps land on them, so the drop along M5
+       between the top's vias was counted at neither level.
+     - medium
+     - The tile's drop check is fed at the 820 points per rail where the
+       top's M6 straps land on its M5 straps, read from the top's grid. The
+       M6 pitch (2.16 um) divides the tile pitch (99.36 um), so every
+       instance has the same points, which the generator checks.
+     - the tile's sign-off drop check on those points
+     - closed: 0.141% of the supply against 1.0% (0.14% before)
+

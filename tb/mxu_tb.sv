@@ -1026,7 +1026,10 @@ module mxu_tb;
       fail($sformatf("pause.hex holds %0d products, not 10", case_count));
       return;
     end
-    leads = '{lead_min(), DEFAULT_LEAD, lead_max()};
+    // One call an element: Verilator 5.046 returns 0 for the second function call in an assignment pattern
+    leads[0] = lead_min();
+    leads[1] = DEFAULT_LEAD;
+    leads[2] = lead_max();
     start = accept_from + leads[0];
     last = NONE;
     last_lead = 0;
