@@ -191,5 +191,6 @@ configuration and was fixed there.
        M6 pitch (2.16 um) divides the tile pitch (99.36 um), so every
        instance has the same points, which the generator checks.
      - the tile's sign-off drop check on those points
-     - closed: 0.141% of the supply against 1.0% (0.14% before)
+     - closed: 0.141% of the supply against 1.0% (0.138% when fed along
+       the whole straps)
 

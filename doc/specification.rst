@@ -437,8 +437,8 @@ item                             plan         this design
 ===============================  ===========  ===========================
 tile cells                       24,000       31,431 routed (28,853 synthesized)
 tile flops                       2,800        5,068
-top cells of its own             15,000       13,879 synthesized, 23,225 placed
-cells in all                     about 400k   526,121 placed
+top cells of its own             15,000       13,883 synthesized, 23,637 placed
+cells in all                     about 400k   526,533 placed
 SLVT share                       35% at most  4.8% (tile), 0.6% (top)
 ===============================  ===========  ===========================
 

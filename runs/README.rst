@@ -19,6 +19,8 @@ run  level, depth             stage    WNS               TNS    hold       overf
 09   tile, 2, same layout     signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``06-tile-views.rst``
 10   top, 2, new tile views   signoff  +57.5 (s)         0      +12.7 (s)  0         0    3605        ``07-top-whole-run.rst``
 11   top, 2, plain filler     signoff  +57.5 (s)         0      +12.7 (s)  0         0    3605        ``08-top-filler.rst``
+12   tile, 2, feed points     signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``09-review-cases.rst``
+13   top, 2, CONFIG reload    signoff  +79.3 (s)         0      +11.6 (s)  0         0    3657        ``09-review-cases.rst``
 ===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
 
 (e): synthesis's own estimate with ideal clocks. (s): figure from a sign-off run on the routed layout, partial (slack,

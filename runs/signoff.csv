@@ -2,20 +2,20 @@ name,figure,value
 mxu,bench_dot_depth,2
 mxu,bench_drain_cycles,55
 mxu,bench_macs_per_cycle,128
-mxu,cell_area_um2,3604.72
+mxu,cell_area_um2,3657.17
 mxu,core_area_um2,236361
 mxu,die_area_um2,238487
-mxu,excepted_endpoints,28
+mxu,excepted_endpoints,32
 mxu,exceptions,13
-mxu,hold_slack_ns,0.012682
+mxu,hold_slack_ns,0.011619
 mxu,macs_per_cycle_per_depth,64
 mxu,max_delays_ns,0.8889
 mxu,period_ns,0.8889
-mxu,power_mw,201.36
-mxu,setup_slack_ns,0.057457
-mxu,synth_cells,13879
-mxu,timed_endpoints,33372
-mxu,wire_length_um,334897
+mxu,power_mw,201.782
+mxu,setup_slack_ns,0.079329
+mxu,synth_cells,13883
+mxu,timed_endpoints,33380
+mxu,wire_length_um,335055
 mxu_tile,bench_dot_depth,2
 mxu_tile,bench_drain_cycles,55
 mxu_tile,bench_macs_per_cycle,128
