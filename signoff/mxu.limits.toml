@@ -96,3 +96,9 @@ min = 64
 [[goal]]
 figure = "bench_max_drain_cycles"
 max = 64
+
+# Outline frozen with the RTL: bounding box 424.656 x 561.6 um, notch 107.136 x 131.76 um at the southeast corner
+[[goal]]
+figure = "die_area_um2"
+min = 238486.5
+max = 238487.1

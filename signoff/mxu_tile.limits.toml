@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline frozen with the RTL: square, 88.56 um a side, for 58% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 7842.80
+max = 7842.95
