@@ -40,5 +40,8 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():
         cell.delete()
 
-layout.write(out)
+# The GDS carries no dates, so that the same layout gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"merge_gds: wrote {out} with {len(list(top_cell.called_cells()))} cells below {top}")
