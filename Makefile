@@ -74,16 +74,23 @@ clean:
 	rm -rf build/*
 
 # PICTURES
-# The README's pictures are generated from the final layouts and committed with this rule.
-doc/mxu_tile.png: $(TILE_BUILD)/final.def flow/common/doc_picture.tcl
-	PNR_LEF="$(ASAP7_LEFS)" PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/common/doc_picture.tcl > build/doc_picture_tile.log 2>&1
+# The pictures in doc/ are drawn from the placed and final layouts and committed with these rules.
+DOC_PICTURE = $(KLAYOUT) -zz -r flow/common/doc_picture.py
 
-doc/mxu.png: $(TOP_BUILD)/final.def flow/common/doc_picture.tcl
-	PNR_LEF="$(ASAP7_LEFS) $(TILE_LEF)" PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/common/doc_picture.tcl > build/doc_picture_top.log 2>&1
+.PHONY: pictures
+pictures: doc/mxu_tile.png doc/mxu.png doc/mxu_place.png
 
-pictures: doc/mxu_tile.png doc/mxu.png
+doc/mxu_tile.png: $(TILE_BUILD)/final.def flow/common/doc_picture.py
+	$(DOC_PICTURE) -rd def_file=$< -rd lef_files="$(ASAP7_LEFS)" -rd width=400 -rd out=$@ \
+	  > build/doc_picture_tile.log 2>&1 || { tail -n 20 build/doc_picture_tile.log; exit 1; }
+
+doc/mxu.png: $(TOP_BUILD)/final.def flow/common/doc_picture.py
+	$(DOC_PICTURE) -rd def_file=$< -rd lef_files="$(ASAP7_LEFS) $(TILE_LEF)" -rd width=480 -rd out=$@ \
+	  > build/doc_picture_top.log 2>&1 || { tail -n 20 build/doc_picture_top.log; exit 1; }
+
+doc/mxu_place.png: $(TOP_BUILD)/3_place.odb flow/common/doc_picture.py
+	$(DOC_PICTURE) -rd def_file=$(TOP_BUILD)/3_place.def -rd lef_files="$(ASAP7_LEFS) $(TILE_LEF)" -rd width=480 \
+	  -rd out=$@ > build/doc_picture_place.log 2>&1 || { tail -n 20 build/doc_picture_place.log; exit 1; }
 
 # The top's supply feed points for the drop check, committed beside the sign-off configuration.
 signoff/mxu_bumps.toml: $(TOP_BUILD)/bumps.toml
