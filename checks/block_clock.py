@@ -8,7 +8,8 @@ import timing_session
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--liberty", nargs="+", required=True, help="standard cells at the slow corner")
+    parser.add_argument("--liberty", nargs="+", required=True, help="standard cells at the corner")
+    parser.add_argument("--corner", default="SS", help="name of the corner in file names and messages")
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--tile-netlist", required=True)
     parser.add_argument("--top-spef", required=True)
@@ -30,13 +31,13 @@ def main():
         files = [arguments.top_netlist, arguments.tile_netlist, arguments.top_spef, arguments.tile_spef,
                  arguments.sdc] + arguments.liberty
         timing_session.require_files(files)
-        arrivals_table = work / "arrivals_SS.tsv"
+        arrivals_table = work / f"arrivals_{arguments.corner}.tsv"
         timing_session.run("checks/clock_arrivals.tcl", {
             "TIMING_VIEW": "flat", "TIMING_LIBERTY": " ".join(arguments.liberty),
             "TIMING_TOP_NETLIST": arguments.top_netlist, "TIMING_TILE_NETLIST": arguments.tile_netlist,
             "TIMING_TOP_SPEF": arguments.top_spef, "TIMING_TILE_SPEF": arguments.tile_spef,
             "TIMING_TILE_LIBERTY": "", "TIMING_SDC": arguments.sdc, "TIMING_OUT": str(arrivals_table)},
-            work / "arrivals_SS.log")
+            work / f"arrivals_{arguments.corner}.log")
         rows = timing_session.read_rows(arrivals_table, ("port", "tile", "register", "gate", "unannotated"))
         if rows["unannotated"]:
             fault(f"{len(rows['unannotated'])} loaded nets without parasitics, such as the net of "

@@ -1,4 +1,5 @@
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -8,6 +9,7 @@ import timing_session
 # corner, path delay, check
 CHECKS = (("SS", "max", "setup"), ("FF", "min", "hold"))
 SHOWN = 10
+TILE_NAMES = sorted(f"u_tile_{row}_{column}" for row in range(4) for column in range(4))
 
 
 def main():
@@ -24,6 +26,10 @@ def main():
     parser.add_argument("--tile-spef-ff", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--limit", type=float, default=10.0, help="largest difference of slack, ps")
+    parser.add_argument("--tile-report", help="the tile's sign-off report, by default report.json of the run "
+                        "that holds the tile's netlist")
+    parser.add_argument("--loss", type=float, default=5.0,
+                        help="loss of slack inside a tile against the tile's own sign-off that is noted, ps")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
     faults = []
@@ -46,6 +52,18 @@ def main():
         if routed:
             inputs += [arguments.top_spef_ss, arguments.top_spef_ff]
         timing_session.require_files(inputs)
+
+        # Tile's own sign-off slack
+        report = Path(arguments.tile_report or Path(arguments.tile_netlist).parent.parent / "report.json")
+        timing_session.require_files([report])
+        figures = json.loads(report.read_text()).get("figures", {})
+        own = {}
+        for corner, _, check in CHECKS:
+            name = f"{check}_slack_func_{corner}_ns"
+            if not isinstance(figures.get(name), (int, float)):
+                raise RuntimeError(f"{report} has no figure {name}")
+            own[check] = figures[name] * 1000
+        inside = {}
         total = 0
         worst = None
 
@@ -65,7 +83,7 @@ def main():
                 else:
                     settings["TIMING_TILE_LIBERTY"] = getattr(arguments, f"tile_liberty_{suffix}")
                 timing_session.run("checks/flat_timing.tcl", settings, work / f"{view}_{corner}.log")
-                rows = timing_session.read_rows(settings["TIMING_OUT"], ("path", "pins", "unannotated"))
+                rows = timing_session.read_rows(settings["TIMING_OUT"], ("path", "pins", "unannotated", "inside"))
                 if len(rows["pins"]) != 1:
                     raise RuntimeError(f"{settings['TIMING_OUT']} has no count of pins")
                 # Without the top's SPEF only the nets inside the tiles of the flat view must carry parasitics.
@@ -80,6 +98,16 @@ def main():
                         raise RuntimeError(f"{view} view at {corner}: {key} found twice")
                     table[key] = (start, end, float(slack))
                 slacks[view] = table
+                if view == "flat":
+                    found = {}
+                    for tile, start, end, slack in rows["inside"]:
+                        if tile in found or not (start.startswith(f"{tile}/") and end.startswith(f"{tile}/")):
+                            raise RuntimeError(f"flat view at {corner}: unexpected path inside {tile}, "
+                                               f"{start} to {end}")
+                        found[tile] = (start, end, float(slack))
+                    if sorted(found) != TILE_NAMES:
+                        raise RuntimeError(f"flat view at {corner}: paths inside {len(found)} of the 16 tiles")
+                    inside[check] = found
                 print(f"{check} at {corner}, {view} view: {rows['pins'][0][0]} tile pins, {len(table)} paths")
 
             # Comparison by endpoint
@@ -126,6 +154,38 @@ def main():
 
         print(f"flat timing: {total} paths compared, worst difference {worst[0]:+.1f} ps ({worst[2]} at {worst[3]}, "
               f"{worst[1]}), limit {arguments.limit:g} ps")
+
+        # INSIDE EACH TILE
+        # Loss is the tile's own sign-off slack less the instance's, so a positive loss is slack given up in place.
+        print(f"inside tiles: worst slack of paths that start and end in one instance, ps, against the tile's own "
+              f"sign-off (setup {own['setup']:+.1f} at SS, hold {own['hold']:+.1f} at FF)")
+        print(f"{'tile':<11} {'setup SS':>9} {'loss':>6} {'hold FF':>9} {'loss':>6}")
+        notes = []
+        below = []
+        for tile in TILE_NAMES:
+            columns = []
+            for corner, _, check in CHECKS:
+                start, end, slack = inside[check][tile]
+                loss = own[check] - slack
+                columns.append(f"{slack:+9.1f} {loss:+6.1f}")
+                if loss > arguments.loss:
+                    notes.append(f"note: {tile} loses {loss:.1f} ps of {check} slack at {corner} against the "
+                                 f"tile's own {own[check]:+.1f} ps, which needs explaining ({start} to {end})")
+                if slack < 0:
+                    below.append(f"{tile}: {check} slack at {corner} inside the tile is {slack:+.1f} ps "
+                                 f"({start} to {end})")
+            print(f"{tile:<11} {' '.join(columns)}")
+        for text in notes:
+            print(text)
+        for corner, _, check in CHECKS:
+            tile = min(inside[check], key=lambda name: inside[check][name][2])
+            start, end, slack = inside[check][tile]
+            print(f"inside tiles: worst {check} at {corner} {slack:+.1f} ps in {tile} ({start} to {end}), limit 0 ps")
+        print(f"inside tiles: {len(notes)} losses over {arguments.loss:g} ps against the tile's own sign-off")
+        for text in below[:SHOWN]:
+            fault(text)
+        if len(below) > SHOWN:
+            fault(f"{len(below) - SHOWN} more negative slacks inside the tiles")
     except Exception as error:
         fault(f"check could not run: {type(error).__name__}: {error}")
 

@@ -39,6 +39,27 @@ foreach tile $tiles {
     }
   }
 }
+
+# PATHS INSIDE EACH TILE
+# Paths are searched from and to the tile's own cells, so that a hop into the tile cannot hide a worse
+# path inside it. Only the flat view sees inside the tiles.
+if {$flat} {
+  foreach tile $tiles {
+    set cells [get_cells $tile/*]
+    set worst {}
+    foreach end [find_timing_paths -from $cells -to $cells -path_delay $delay -group_path_count 1 \
+        -endpoint_path_count 1] {
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst eq ""} {
+      error "no timed path starts and ends in $tile"
+    }
+    puts $file [join [list inside $tile [get_full_name [get_property $worst startpoint]] \
+      [get_full_name [get_property $worst endpoint]] [get_property $worst slack]] \t]
+  }
+}
 puts $file "pins\t$pins"
 foreach name $unannotated {
   puts $file "unannotated\t$name"

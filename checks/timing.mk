@@ -19,9 +19,9 @@ TIMING_LEF ?= $(ASAP7_LEFS) $(TILE_LEF)
 
 FLAT_INPUTS = --top-netlist $(TIMING_TOP_NETLIST) --tile-netlist $(TIMING_TILE_NETLIST) --sdc $(TOP_FUNC_SDC)
 
-.PHONY: flat-timing tile-instances block-clock timing-checks
+.PHONY: flat-timing tile-instances block-clock block-clock-ff timing-checks
 
-timing-checks: flat-timing tile-instances block-clock
+timing-checks: flat-timing tile-instances block-clock block-clock-ff
 
 # FLAT AGAINST MODELS
 flat-timing:
@@ -39,6 +39,11 @@ tile-instances:
 	  --def $(TIMING_TOP_DEF) --lef $(TIMING_LEF) --work $(TIMING_BUILD)/tile_instances
 
 # BLOCK CLOCK
+# The limits are set at SS. The fast corner's figures are for the integration notes and the hold budget.
 block-clock:
 	@PNR="$(PNR)" $(PYTHON) checks/block_clock.py $(FLAT_INPUTS) --liberty $(ASAP7_SS_LIBS) \
 	  --top-spef $(TIMING_TOP_SPEF_SS) --tile-spef $(TIMING_TILE_SPEF_SS) --work $(TIMING_BUILD)/block_clock
+
+block-clock-ff:
+	@PNR="$(PNR)" $(PYTHON) checks/block_clock.py $(FLAT_INPUTS) --liberty $(ASAP7_FF_LIBS) --corner FF \
+	  --top-spef $(TIMING_TOP_SPEF_FF) --tile-spef $(TIMING_TILE_SPEF_FF) --work $(TIMING_BUILD)/block_clock_ff

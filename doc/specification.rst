@@ -389,6 +389,53 @@ input budget: output -max 560 ps and input -max 320 ps, whose sum exceeds
 861.9 ps by 18 ps. The -min budgets are 0, so hop hold is repaired inside the
 capturing tile.
 
+Hold across the channel
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from flat timing at FF of the sign-off runs of the
+build of commit ``693a4b6``, with both levels' netlists and parasitics. The
+worst hop holds by 65.0 ps (B, ``u_tile_1_1`` to ``u_tile_2_1``), and the
+worst of the other bundles by 67.6 ps (D), 69.6 ps (C) and 71.1 ps (A). The
+scan chains that cross from tile to tile hold by 51.7 ps at their SI pins.
+Inside a tile the worst hold path keeps the tile's own +9.4 ps. All times are
+in ps from the ``clk`` port, launch early and capture late under the 5%
+derates.
+
+===========================================  ==================  ==================
+worst path at FF                             B hop               scan crossing
+===========================================  ==================  ==================
+launching register clock (early)             280.2               277.3
+clock to output (QN)                         27.6                28.6
+output inverter and buffer                   30.0                18.3 (buffer)
+channel wire and pins                        0.6                 0.7
+next tile's input buffer                     17.3                17.8
+hold buffers in the capturing tile           23.0                33.4
+hold mux (AO32)                              9.4                 none
+data arrival                                 388.2               376.0
+capturing register clock (late)              320.8               319.5
+hold uncertainty                             +8.0                +8.0
+clock reconvergence credit                   -10.1               -10.1
+library hold time                            +4.5                +6.8
+required                                     323.2               324.3
+slack                                        +65.0               +51.7
+===========================================  ==================  ==================
+
+The tile-to-tile spread of clock arrival costs the hop almost nothing. At FF
+the tile clock pins lie within 1.2 ps of each other and the tiles' mean
+register arrivals within 1.7 ps (298.7 to 300.4 ps nominal), and the two
+registers of the worst hop arrive at 300.8 and 300.3 ps nominal. The clock
+side of the hold check is spent on the derates below the top's center buffer,
+the last point that launch and capture share: the late capture trails the
+early launch by 40.6 ps, and reconvergence returns 10.1 ps of it. With the
+uncertainty and the hold time, the check asks for 43.1 ps, and the hop's data
+path gives 108.1 ps, of which the channel is 0.6 ps. The capturing tile's
+hold buffers were placed against the 0 ps input budget, under which the same
+endpoint holds by 21.7 ps in the tile's own sign-off. In place the launching
+side adds 58.3 ps from its register's clock to the next tile's input buffer,
+which that budget leaves out. The rest of the check in place takes back
+15.0 ps, about 10 ps of it in the derates on the top's two branches from the
+center buffer to the tiles.
+
 Clocking
 --------
 
