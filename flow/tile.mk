@@ -112,28 +112,43 @@ $(TILE_BUILD)/3_place.png: $(TILE_BUILD)/3_place.odb flow/common/picture.tcl
 	  > $(TILE_BUILD)/logs/3_place_picture.log 2>&1
 
 # CLOCK TREE
-$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_FUNC_SDC) flow/tile/cts.tcl $(TILE_SCRIPTS_BACK) $(PNR_HOOKS)
+# From here on, each stage's stamp holds its inputs' content, so that a fresh checkout redoes nothing.
+TILE_BACK_VALUES = $(ASAP7_SS_LIBS) $(ASAP7_TT_LIBS) $(ASAP7_FF_LIBS) $(ASAP7_DONT_USE)
+
+$(TILE_BUILD)/stamps/cts: $(TILE_BUILD)/3_place.odb $(TILE_FUNC_SDC) flow/tile/cts.tcl $(TILE_SCRIPTS_BACK) $(PNR_HOOKS) FORCE
+	@flow/stamp.sh $@ -v "$(TILE_BACK_VALUES)" $(filter-out FORCE,$^)
+
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/stamps/cts
 	@echo "clock tree: $@"
 	@$(TILE_CORNER_ENV) $(PNR) flow/tile/cts.tcl > $(TILE_BUILD)/logs/4_cts.log 2>&1 \
 	  || { tail -n 20 $(TILE_BUILD)/logs/4_cts.log; exit 1; }
 
 # ROUTING
-$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/4_cts.odb $(TILE_FUNC_SDC) flow/tile/route.tcl $(TILE_SCRIPTS_BACK)
+$(TILE_BUILD)/stamps/route: $(TILE_BUILD)/4_cts.odb $(TILE_FUNC_SDC) flow/tile/route.tcl $(TILE_SCRIPTS_BACK) FORCE
+	@flow/stamp.sh $@ -v "$(TILE_BACK_VALUES)" $(filter-out FORCE,$^)
+
+$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/stamps/route
 	@echo "routing: $@"
 	@$(TILE_CORNER_ENV) $(PNR) flow/tile/route.tcl > $(TILE_BUILD)/logs/5_route.log 2>&1 \
 	  || { tail -n 20 $(TILE_BUILD)/logs/5_route.log; exit 1; }
 
 # FILL AND FINAL DATABASE
-$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb flow/tile/final.tcl $(TILE_SCRIPTS_BACK)
+$(TILE_BUILD)/stamps/final: $(TILE_BUILD)/5_route.odb flow/tile/final.tcl $(TILE_SCRIPTS_BACK) FORCE
+	@flow/stamp.sh $@ -v "$(TILE_BACK_VALUES)" $(filter-out FORCE,$^)
+
+$(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/stamps/final
 	@echo "final: $@"
 	@$(TILE_CORNER_ENV) $(PNR) flow/tile/final.tcl > $(TILE_BUILD)/logs/6_final.log 2>&1 \
 	  || { tail -n 20 $(TILE_BUILD)/logs/6_final.log; exit 1; }
 
 $(TILE_BUILD)/final.def: $(TILE_BUILD)/6_final.odb
 
-$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def flow/tile/merge_gds.py
+$(TILE_BUILD)/stamps/gds: $(TILE_BUILD)/final.def flow/tile/merge_gds.py FORCE
+	@flow/stamp.sh $@ -v "$(ASAP7_LEFS) $(ASAP7_GDS)" $(filter-out FORCE,$^)
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/stamps/gds
 	@echo "GDS: $@"
-	@$(KLAYOUT) -zz -r flow/tile/merge_gds.py -rd def_file=$< -rd lef_files="$(ASAP7_LEFS)" \
+	@$(KLAYOUT) -zz -r flow/tile/merge_gds.py -rd def_file=$(TILE_BUILD)/final.def -rd lef_files="$(ASAP7_LEFS)" \
 	  -rd gds_files="$(ASAP7_GDS)" -rd tech_file=$(ASAP7_LAYER_MAP) -rd top=mxu_tile -rd out=$@ \
 	  > $(TILE_BUILD)/logs/6_gds.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
 
@@ -147,26 +162,40 @@ tile-latency: $(TILE_BUILD)/6_final.odb
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, since a session with several corners
 # gives every model the slow corner's clock-to-output delays.
-$(TILE_BUILD)/views/mxu_tile_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/views/mxu_tile.spef $(TILE_FUNC_SDC) \
-  flow/tile/views.tcl flow/common/read_corners.tcl
+$(TILE_BUILD)/stamps/views_%: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/stamps/spef $(TILE_FUNC_SDC) flow/tile/views.tcl \
+  flow/common/read_corners.tcl FORCE
+	@flow/stamp.sh $@ -v "$(TILE_BACK_VALUES)" $(filter-out FORCE,$^)
+
+$(TILE_BUILD)/views/mxu_tile_%.lib: $(TILE_BUILD)/stamps/views_%
 	@echo "timing view: $@"
 	@mkdir -p $(@D)
 	@$(TILE_CORNER_ENV) PNR_CORNERS=$* $(PNR) flow/tile/views.tcl > $(TILE_BUILD)/logs/views_$*.log 2>&1 \
 	  || { tail -n 20 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
 
 # The parasitics of the views come from OpenROAD's extraction, which the sign-off uses too; the layout tool's
-# own gave the tile 10.6% more capacitance.
-$(TILE_BUILD)/views/mxu_tile.spef: $(TILE_BUILD)/6_final.odb flow/tile/extract.tcl
+# own gave the tile 10.6% more capacitance. Their stamp leaves out the date line.
+$(TILE_BUILD)/stamps/spef: $(TILE_BUILD)/views/mxu_tile.spef
+	@mkdir -p $(@D)
+	@grep -v '^\*DATE' $< > $@.text
+	@flow/stamp.sh $@ $@.text
+
+$(TILE_BUILD)/stamps/extract: $(TILE_BUILD)/6_final.odb flow/tile/extract.tcl FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(TILE_BUILD)/views/mxu_tile.spef: $(TILE_BUILD)/stamps/extract
 	@echo "parasitics: $@"
 	@mkdir -p $(@D)
 	@EXTRACT_LEF="$(ASAP7_LEFS)" EXTRACT_DEF=$(TILE_BUILD)/final.def EXTRACT_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/tile/extract.tcl \
 	  > $(TILE_BUILD)/logs/views_spef.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/views_spef.log; exit 1; }
 
-$(TILE_BUILD)/views/mxu_tile.lef: $(TILE_BUILD)/6_final.odb flow/tile/abstract.tcl
+$(TILE_BUILD)/stamps/abstract: $(TILE_BUILD)/6_final.odb flow/tile/abstract.tcl FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE,$^)
+
+$(TILE_BUILD)/views/mxu_tile.lef: $(TILE_BUILD)/stamps/abstract
 	@echo "abstract: $@"
 	@mkdir -p $(@D)
-	@$(TILE_ENV) TILE_ABSTRACT_DB=$< TILE_ABSTRACT_LEF=$@ $(PNR) flow/tile/abstract.tcl \
+	@$(TILE_ENV) TILE_ABSTRACT_DB=$(TILE_BUILD)/6_final.odb TILE_ABSTRACT_LEF=$@ $(PNR) flow/tile/abstract.tcl \
 	  > $(TILE_BUILD)/logs/views_lef.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/views_lef.log; exit 1; }
 
 # CONTINUOUS INTEGRATION

@@ -81,18 +81,30 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb flow/top/picture.tcl
 	  > $(TOP_BUILD)/logs/3_place_picture.log 2>&1
 
 # CLOCK TREE
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_FUNC_SDC) flow/top/cts.tcl $(TOP_SCRIPTS_BACK) $(PNR_HOOKS) \
-  $(TILE_LIBERTY) $(TILE_LIBERTY_FF)
+# From here on, each stage's stamp holds its inputs' content, so that a fresh checkout redoes nothing.
+TOP_BACK_VALUES = $(ASAP7_SS_LIBS) $(ASAP7_FF_LIBS) $(ASAP7_DONT_USE) $(TILE_LIBERTY) $(TILE_LIBERTY_FF)
+
+$(TOP_BUILD)/stamps/cts: $(TOP_BUILD)/3_place.odb $(TOP_FUNC_SDC) flow/top/cts.tcl $(TOP_SCRIPTS_BACK) $(PNR_HOOKS) \
+  $(TILE_LIBERTY) $(TILE_LIBERTY_FF) FORCE
+	@flow/stamp.sh $@ -v "$(TOP_BACK_VALUES)" $(filter-out FORCE,$^)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 	$(TOP_CORNER_ENV) $(PNR) flow/top/cts.tcl > $(TOP_BUILD)/logs/4_cts.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/4_cts.log; exit 1; }
 
 # ROUTING
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FUNC_SDC) flow/top/route.tcl $(TOP_SCRIPTS_BACK)
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/4_cts.odb $(TOP_FUNC_SDC) flow/top/route.tcl $(TOP_SCRIPTS_BACK) FORCE
+	@flow/stamp.sh $@ -v "$(TOP_BACK_VALUES)" $(filter-out FORCE,$^)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
 	$(TOP_CORNER_ENV) $(PNR) flow/top/route.tcl > $(TOP_BUILD)/logs/5_route.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/5_route.log; exit 1; }
 
 # FILL AND FINAL DATABASE
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb flow/top/final.tcl $(TOP_SCRIPTS_BACK)
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/5_route.odb flow/top/final.tcl $(TOP_SCRIPTS_BACK) FORCE
+	@flow/stamp.sh $@ -v "$(TOP_BACK_VALUES)" $(filter-out FORCE,$^)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/stamps/final
 	$(TOP_CORNER_ENV) $(PNR) flow/top/final.tcl > $(TOP_BUILD)/logs/6_final.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/6_final.log; exit 1; }
 
@@ -101,8 +113,11 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.odb: $(TOP_BUILD)/6_final.odb ;
 
 # The tiles' layout comes from their own GDS, and the cells' from the PDK's. The LEF paths are absolute because
 # the reader takes relative ones from the DEF's folder.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_GDS) flow/tile/merge_gds.py
-	$(KLAYOUT) -zz -r flow/tile/merge_gds.py -rd def_file=$< -rd lef_files="$(abspath $(ASAP7_LEFS) $(TILE_LEF))" \
+$(TOP_BUILD)/stamps/gds: $(TOP_BUILD)/final.def $(TILE_GDS) $(TILE_LEF) flow/tile/merge_gds.py FORCE
+	@flow/stamp.sh $@ -v "$(ASAP7_LEFS) $(ASAP7_GDS)" $(filter-out FORCE,$^)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds
+	$(KLAYOUT) -zz -r flow/tile/merge_gds.py -rd def_file=$(TOP_BUILD)/final.def -rd lef_files="$(abspath $(ASAP7_LEFS) $(TILE_LEF))" \
 	  -rd gds_files="$(abspath $(ASAP7_GDS) $(TILE_GDS))" -rd tech_file=$(ASAP7_LAYER_MAP) -rd top=mxu -rd out=$@ \
 	  > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
 
