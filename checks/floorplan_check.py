@@ -19,6 +19,7 @@ ORIGIN_STEP_Y = 2.16
 TREE_CROSSINGS = {(0, 0), (0, 2), (1, 1), (2, 0), (2, 2)}   # (vertical channel, horizontal channel)
 NOTCH_FRACTION = (0.20, 0.30)
 NOTCH_CLEARANCE = 0.2
+FROZEN_NOTCH = (317.52, 131.76)  # west and north edges, um, frozen with the outline at RTL freeze
 CLOCK_PIN_RANGE = 1.0
 SIGNAL_LAYER_LIMIT = {"tile": 5, "top": 7}
 SUPPLY_LAYER_LIMIT = {"tile": 5, "top": 9}
@@ -791,6 +792,9 @@ def check_notch(report, block, notch, side):
     if west != planned_west:
         report.fault(f"notch west edge at {microns(block, west):.3f} um, planned at the east edge of tile "
                      f"column 2, {microns(block, planned_west):.3f} um")
+    for edge, found, frozen in (("west", west, FROZEN_NOTCH[0]), ("north", north, FROZEN_NOTCH[1])):
+        if found != dbu(block, frozen):
+            report.fault(f"notch {edge} edge at {microns(block, found):.3f} um, frozen at {frozen:.3f} um")
 
     # Routing obstructions on every metal layer
     clearance = dbu(block, NOTCH_CLEARANCE)

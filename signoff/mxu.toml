@@ -55,3 +55,49 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 [[rebuilt]]
 committed = "signoff/mxu_bumps.toml"
 built = "build/mxu/bumps.toml"
+
+# FAULTS
+[[fault]]
+name = "notch_edge"
+build = "make -f tests/faults/faults.mk notch-edge"
+command = "make floorplan-check CHECKS_BUILD=build/faults/floorplan -o build/mxu_tile/3_place.odb -o build/mxu/3_place.odb"
+says = "instances inside the notch"
+needs = ["build/mxu_tile/3_place.def", "build/mxu/3_place.def", "build/mxu_tile/views/mxu_tile.lef"]
+
+[[fault]]
+name = "scan_link"
+build = "make -f tests/faults/faults.mk scan-link"
+command = "make scan-shift CHECKS_BUILD=build/faults/scan_shift -o build/mxu_tile/final.def -o build/mxu/final.def -o build/mxu_tile/views/mxu_tile.lef"
+says = "does not shift the pattern"
+needs = ["build/mxu_tile/final.def", "build/mxu/final.def", "build/mxu_tile/views/mxu_tile.lef"]
+release = true
+
+[[fault]]
+name = "ring_valid_reset"
+patch = "tests/faults/ring_valid_reset.patch"
+command = "make reset-xcheck CHECKS_BUILD=build/faults/reset_xcheck"
+says = "ring outputs unknown or not 0"
+
+[[fault]]
+name = "tile_clock_load"
+build = "make -f tests/faults/faults.mk tile-clock-load"
+command = "make -f tests/faults/faults.mk check-tile-instances"
+says = "is outside 220 to 300 ps"
+needs = ["build/mxu/final.def", "build/mxu_tile/views/mxu_tile.v", "build/mxu_tile/views/mxu_tile.spef"]
+release = true
+
+[[fault]]
+name = "block_clock_load"
+build = "make -f tests/faults/faults.mk block-clock-load"
+command = "make -f tests/faults/faults.mk check-block-clock"
+says = "FAULT skew"
+needs = ["build/mxu/final.def", "build/mxu_tile/views/mxu_tile.v", "build/mxu_tile/views/mxu_tile.spef"]
+release = true
+
+[[fault]]
+name = "tile_arc"
+build = "make -f tests/faults/faults.mk tile-arc"
+command = "make -f tests/faults/faults.mk check-flat-timing"
+says = "differs by"
+needs = ["build/mxu/final.def", "build/mxu_tile/views/mxu_tile.v", "build/mxu_tile/views/mxu_tile.spef", "build/mxu_tile/views/mxu_tile_SS.lib", "build/mxu_tile/views/mxu_tile_FF.lib"]
+release = true

@@ -57,3 +57,18 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 [[rebuilt]]
 committed = "signoff/mxu_tile_feeds.toml"
 built = "build/mxu/tile_feeds.toml"
+
+# FAULTS
+[[fault]]
+name = "hop_pin"
+build = "make -f tests/faults/faults.mk hop-pin"
+command = "make floorplan-check CHECKS_BUILD=build/faults/floorplan -o build/mxu_tile/3_place.odb -o build/mxu/3_place.odb"
+says = "outputs more than one track from their input's offset"
+needs = ["build/mxu_tile/3_place.def", "build/mxu/3_place.def", "build/mxu_tile/views/mxu_tile.lef"]
+
+[[fault]]
+name = "tile_clock_threshold"
+build = "make -f tests/faults/faults.mk tile-clock-threshold"
+command = "make tile-latency -o build/mxu_tile/6_final.odb"
+says = "latency: "
+needs = ["build/mxu_tile/6_final.odb"]
