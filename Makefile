@@ -7,6 +7,7 @@ include flow/top.mk
 include checks/checks.mk
 include checks/timing.mk
 include tools/equiv.mk
+include flow/handoff.mk
 
 RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/mxu.json'))['files']))")
 BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.split('=')[1] for p in json.load(open('designs/mxu.json'))['bench']['plusargs']))")
@@ -62,13 +63,32 @@ early: tile-ci
 ci: model-test reset-xcheck bench mutants early tile-equiv
 	$(MAKE) floorplan-check $(CI_TILE)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs. A whole run and a release run side by side
+# get -j 7 each, which bounds their memory.
+SIGNOFF_FLAGS ?=
+RELEASE_FLAGS ?=
+
 signoff-tile: tile-views tile-gds $(TOP_BUILD)/tile_feeds.toml
-	signoff run signoff/mxu_tile.toml
+	$(SIGNOFF) run signoff/mxu_tile.toml $(SIGNOFF_FLAGS)
 
 signoff-top: top-final
-	signoff run signoff/mxu.toml
+	$(SIGNOFF) run signoff/mxu.toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-tile signoff-top scan-shift reset-xcheck tile-latency timing-checks
+signoff: signoff-tile signoff-top floorplan-check scan-shift reset-xcheck tile-latency timing-checks
+
+# RELEASE
+# The release bars on the build that the whole runs signed off. The top's levels check reads the tile's whole run.
+.PHONY: release-tile release-top release
+release-tile: tile-views tile-gds $(TOP_BUILD)/tile_feeds.toml
+	$(SIGNOFF) run signoff/mxu_tile.toml --release $(RELEASE_FLAGS) --out build/signoff/release_tile
+
+release-top: top-final build/signoff/mxu_tile/report.json
+	$(SIGNOFF) run signoff/mxu.toml --release $(RELEASE_FLAGS) --out build/signoff/release_top
+
+release: release-tile release-top
+
+build/signoff/mxu_tile/report.json:
+	@echo "the tile's whole sign-off run is missing: run make signoff-tile first"; exit 1
 
 clean:
 	rm -rf build/*

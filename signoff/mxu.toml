@@ -101,3 +101,11 @@ command = "make -f tests/faults/faults.mk check-flat-timing"
 says = "differs by"
 needs = ["build/mxu/final.def", "build/mxu_tile/views/mxu_tile.v", "build/mxu_tile/views/mxu_tile.spef", "build/mxu_tile/views/mxu_tile_SS.lib", "build/mxu_tile/views/mxu_tile_FF.lib"]
 release = true
+
+[[fault]]
+name = "handoff_port"
+build = "sed -i '/^  PIN d_valid$/,/^  END d_valid$/d' build/handoff/mxu/mxu.lef"
+command = "make handoff-check HANDOFF_WORK=build/faults/handoff"
+says = "port d_valid of build/handoff/mxu/mxu.v is missing from build/handoff/mxu/mxu.lef"
+needs = ["build/handoff/mxu/mxu.gds", "build/handoff/mxu/mxu.lef", "build/handoff/mxu/mxu.v", "build/handoff/mxu/mxu_func.sdc", "build/handoff/mxu/mxu_shift.sdc", "build/handoff/mxu/mxu_SS_0p63V_100C.lib", "build/handoff/mxu/mxu_TT_0p70V_25C.lib", "build/handoff/mxu/mxu_FF_0p77V_0C.lib", "build/handoff/mxu/mxu_SS.spef", "build/handoff/mxu/mxu_TT.spef", "build/handoff/mxu/mxu_FF.spef", "build/handoff/mxu_tile/mxu_tile.gds", "build/handoff/mxu_tile/mxu_tile.lef", "build/handoff/mxu_tile/mxu_tile.v", "build/handoff/mxu_tile/mxu_tile_func.sdc", "build/handoff/mxu_tile/mxu_tile_shift.sdc", "build/handoff/mxu_tile/mxu_tile_SS_0p63V_100C.lib", "build/handoff/mxu_tile/mxu_tile_TT_0p70V_25C.lib", "build/handoff/mxu_tile/mxu_tile_FF_0p77V_0C.lib", "build/handoff/mxu_tile/mxu_tile_SS.spef", "build/handoff/mxu_tile/mxu_tile_TT.spef", "build/handoff/mxu_tile/mxu_tile_FF.spef"]
+release = true

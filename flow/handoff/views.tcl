@@ -1,0 +1,27 @@
+source flow/common/read_corners.tcl
+set corner $::env(PNR_CORNERS)
+
+read_db $::env(HANDOFF_DB)
+
+# CONSTRAINTS
+# The model must not count the clock port's driver into its arcs, so the driving cells are left out.
+set file [open $::env(HANDOFF_SDC)]
+set lines {}
+foreach line [split [read $file] \n] {
+  if {![string match "set_driving_cell *" $line]} {
+    lappend lines $line
+  }
+}
+close $file
+set sdc $::env(HANDOFF_WORK)/[file rootname [file tail $::env(HANDOFF_SDC)]]_$corner.sdc
+set file [open $sdc w]
+puts $file [join $lines \n]
+close $file
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# PARASITICS
+read_spef $::env(HANDOFF_SPEF)
+
+# TIMING MODEL
+write_timing_model -library_name $::env(HANDOFF_CELL)_$corner -cell_name $::env(HANDOFF_CELL) $::env(HANDOFF_LIBERTY)
