@@ -228,8 +228,11 @@ the reset:
   send its ``CONFIG`` value once more, whatever the state of a transfer, and
   the core loads it at its first product boundary after the word arrives. A
   write that the ring had taken before the reset is therefore never lost, and
-  no write needs repeating after a core reset. Products that start before the
-  reload use the reset value or the ring's value, which is free.
+  no write needs repeating after a core reset. A product that starts before the
+  reload, as early as edge E19, uses either the reset value or the ring's
+  value, and the same one for all of its beats. Which of the two it gets is
+  free, because it depends on the length of the reset and on the phase of
+  ``ring_clk``.
 
 Ring reset
 ~~~~~~~~~~
@@ -312,6 +315,8 @@ Core reset during a CONFIG transfer                    The transfer completes, a
 Ring reset during a CONFIG transfer                    The ring's ``CONFIG`` returns to 0x0003, the written word may
                                                        or may not reach the core first, and the core ends with
                                                        0x0003 (see Ring reset).
+Product at E19 after a core reset, ring's ``CONFIG``   Uses the reset value or the ring's value for all its beats.
+not the reset value                                    Which one is free (see Core reset).
 Operand or C beat in the cycles of a core reset        Ignored (see Core reset).
 C beats of the next product during the current one     Taken. They land in staging registers only inside their bounds.
 ``a_valid`` between beat cycles at depth 2             Ignored with its data.

@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from mxu_model import (BEATS, CONFIG_RESET, E4M3, E5M2, SIZE, broadcast_source, fp8_decode, is_special, lanes,
-                       pack_a, pack_b, pack_c, product)
+                       pack_a, pack_b, pack_c, product, unpack_d)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
 BLOCK_WORDS = 1288
@@ -160,6 +160,21 @@ def arith_cases():
     cases.append(large_c_ties())
     cases.append(dense_b_specials(rng))
     cases.append(dense_a_specials(rng))
+    cases.append(frame_positions())
+    cases.append(frame_runs())
+    cases.append(frame_sweep(0))
+    cases.append(frame_sweep(1))
+    cases.append(frame_top())
+    for part in range(6):
+        cases.append(frame_tails(part))
+    for offset in (0, 2):
+        cases.append(positive_zero_lanes(a_side=True, offset=offset))
+        cases.append(positive_zero_lanes(a_side=False, offset=offset))
+        cases.append(special_lanes(rng, a_side=False, offset=offset))
+        cases.append(special_lanes(rng, a_side=True, offset=offset))
+        cases.append(special_lanes(rng, a_side=False, offset=offset, fmt=E4M3))
+    cases.append(special_lanes(rng, a_side=True, offset=0, fmt=E4M3))
+    cases.append(negative_zeros())
     return cases
 
 
@@ -508,6 +523,241 @@ def dense_a_specials(rng):
     return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, random_c(rng))
 
 
+# While the sum is on top of the loop's 95-bit frame, frame bit f weighs 2^(f - 59). A result of 2^e
+# therefore has its leading one at bit e + 59, from bit 3 (2^-56) to bit 94 (2^35).
+FRAME_BIT_EXPONENT = -59
+FRAME_BITS = range(3, 95)
+
+
+def power_operands():
+    """E5M2 A and B of one power-of-two product per element in lane 0 of k-step 0, zeros elsewhere."""
+    a_exponents = [-16, -16, -15, -13, -11, -9, -7, -5, -3, -1, 1, 3, 5, 8, 11, 15]
+    b_exponents = [-16, -16, -15, -14, -12, -10, -8, -6, -4, -2, 0, 2, 4, 7, 11, 15]
+    a_signs = [(i >> 1) & 1 for i in range(16)]
+    b_signs = [(j >> 2) & 1 for j in range(16)]
+    a_matrix = zeros(16, 32)
+    b_matrix = zeros(32, 16)
+    for i in range(16):
+        a_matrix[i][0] = fp8(2.0 ** a_exponents[i], E5M2) | a_signs[i] << 7
+    for j in range(16):
+        b_matrix[0][j] = fp8(2.0 ** b_exponents[j], E5M2) | b_signs[j] << 7
+
+    def product_of(i, j):
+        sign = -1 if a_signs[i] ^ b_signs[j] else 1
+        return sign, a_exponents[i] + b_exponents[j]
+    return a_matrix, b_matrix, product_of
+
+
+def c_for(result, total):
+    """C that turns the sum into the result in one exact beat with the sum on top, or None."""
+    c_value = result - total
+    if c_value != 0 and (abs(c_value) >= 2 ** 35 or abs(c_value) < Fraction(1, 2 ** 126)):
+        return None
+    return c_value if fp32_exact(c_value) else None
+
+
+def frame_positions():
+    """C plus one product gives exactly +-2^e, with the leading one of every element at a chosen frame bit.
+
+    Frame bits that few elements can reach are given out first, so that every bit is the leading one
+    somewhere, and the other elements spread over the frame.
+    """
+    a_matrix, b_matrix, product_of = power_operands()
+    options = {}
+    for i in range(16):
+        for j in range(16):
+            sign, exponent = product_of(i, j)
+            total = sign * pow2_fraction(exponent)
+            for result_sign in (1, -1) if (i + j) % 2 else (-1, 1):
+                for bit in FRAME_BITS:
+                    c_value = c_for(result_sign * pow2_fraction(bit + FRAME_BIT_EXPONENT), total)
+                    if c_value is not None:
+                        options.setdefault((i, j), {}).setdefault(bit, c_value)
+
+    chosen = {}
+    uses = {bit: 0 for bit in FRAME_BITS}
+    for bit in sorted(FRAME_BITS, key=lambda bit: sum(bit in by_bit for by_bit in options.values())):
+        free = [element for element, by_bit in sorted(options.items()) if bit in by_bit and element not in chosen]
+        element = free[(bit * 37) % len(free)]
+        chosen[element] = options[element][bit]
+        uses[bit] += 1
+    for element, by_bit in sorted(options.items()):
+        if element not in chosen:
+            bit = min(by_bit, key=lambda bit: (uses[bit], (bit * 37 + element[0] * 16 + element[1]) % 97))
+            chosen[element] = by_bit[bit]
+            uses[bit] += 1
+
+    c_matrix = [[fp32(float(chosen[(i, j)])) for j in range(16)] for i in range(16)]
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, c_matrix)
+
+
+def frame_runs():
+    """Exact results with runs of ones or two separate ones, from each of the three adder paths."""
+    a_matrix, b_matrix, product_of = power_operands()
+    c_matrix = zeros(16, 16)
+    covered = {path: set() for path in range(3)}
+    for i in range(16):
+        for j in range(16):
+            sign, exponent = product_of(i, j)
+            path = (i + 2 * j) % 3
+            choices = []
+            for other in range(exponent - 24, exponent + 25):
+                if path == 0 and other < exponent:
+                    # C of the other sign and smaller: the sum minus C, ones from 2^other to 2^(exponent-1)
+                    c_value, bits = -sign * pow2_fraction(other), range(other, exponent)
+                elif path == 1 and other > exponent:
+                    # C of the other sign and larger: C minus the sum, ones from 2^exponent to 2^(other-1)
+                    c_value, bits = -sign * pow2_fraction(other), range(exponent, other)
+                elif path == 2 and other < exponent - 1:
+                    # C of the same sign: two ones, no carry
+                    c_value, bits = sign * pow2_fraction(other), (other, exponent)
+                else:
+                    continue
+                frame_bits = {bit - FRAME_BIT_EXPONENT for bit in bits}
+                result = c_value + sign * pow2_fraction(exponent)
+                if c_for(result, sign * pow2_fraction(exponent)) is None or not fp32_exact(result):
+                    continue
+                choices.append((-len(frame_bits - covered[path]), other, c_value, frame_bits))
+            _, _, c_value, frame_bits = min(choices)
+            covered[path] |= frame_bits
+            c_matrix[i][j] = fp32(float(c_value))
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, c_matrix)
+
+
+def frame_sweep(part):
+    """Every element's accumulator steps through +-2^e, e from -32 to -1 (part 0) or -1 to 30 (part 1).
+
+    All elements of a pass see the same values, so each element puts its leading one at every frame bit
+    from 27 to 89 over both parts. Lane 0 of k-step s gives the new value and lane 1 takes back the
+    value of k-step s-1, which is lane 0 of k-step s-1 with A negated. Pass p's exponent is
+    alpha(p >> 1) + beta(p & 1), with the second alpha 16 and the second beta 8 above the first.
+    """
+    a_matrix = zeros(16, 32)
+    b_matrix = zeros(32, 16)
+    for s in range(8):
+        exponent = (-32 if part == 0 else -1) + s
+        alpha = min(-1, max(-16, exponent + 8))
+        beta = exponent - alpha
+        a_sign = (s & 1) << 7
+        b_sign = (s >> 1 & 1) << 7
+        for i in range(16):
+            a_matrix[i][4 * s] = fp8(2.0 ** (alpha + 16 * (i >> 3)), E5M2) | a_sign
+            if s:
+                a_matrix[i][4 * s + 1] = a_matrix[i][4 * s - 4] ^ 0x80
+        for j in range(16):
+            b_matrix[4 * s][j] = fp8(2.0 ** (beta + 8 * (j >> 3)), E5M2) | b_sign
+            if s:
+                b_matrix[4 * s + 1][j] = b_matrix[4 * s - 4][j]
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, zeros(16, 16))
+
+
+def frame_top():
+    """Sums of the largest products that take every accumulator to 2^31, 2^32, 2^33, 2^34, 1.5 * 2^34
+    and 2^35, frame bits 90 to 94, and then with the accumulator on top to 1.25 * 2^35 and 1.375 * 2^35."""
+    lanes_2 = (0x78, 0x78, 0x00, 0x00)        # 2^31 from two products of 2^30
+    lanes_4 = (0x78, 0x78, 0x78, 0x78)        # 2^32
+    lanes_8 = (0x7B, 0x7B, 0x78, 0x78)        # 8 * 2^30 against B of 1.5, 1.5, 1.5, 1.25 times 2^15
+    b_lanes_8 = (0x7A, 0x7A, 0x7A, 0x79)
+    steps = ((lanes_2, lanes_4), (lanes_2, lanes_4), (lanes_4, lanes_4), (lanes_8, b_lanes_8),
+             (lanes_8, b_lanes_8), (lanes_8, b_lanes_8), (lanes_8, b_lanes_8), (lanes_4, lanes_4))
+    a_matrix = zeros(16, 32)
+    b_matrix = zeros(32, 16)
+    for s, (a_lanes, b_lanes) in enumerate(steps):
+        for lane in range(4):
+            for i in range(16):
+                a_matrix[i][4 * s + lane] = a_lanes[lane]
+            for j in range(16):
+                b_matrix[4 * s + lane][j] = b_lanes[lane]
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, zeros(16, 16))
+
+
+def frame_tails(part):
+    """C of -(2^-32 - 2^e) with e from -56 + 4 * part to -53 + 4 * part, one per pass, and products of +2^-32
+    twice and -2^-32 twice in turn. They leave 2^e alone in the frame at frame bits 3 to 26 over six parts,
+    and add 2^-32 to it."""
+    a_matrix = zeros(16, 32)
+    b_matrix = zeros(32, 16)
+    smallest = fp8(2.0 ** -16, E5M2)
+    for s in range(8):
+        for i in range(16):
+            a_matrix[i][4 * s] = smallest | (s >> 1 & 1) << 7
+        for j in range(16):
+            b_matrix[4 * s][j] = smallest
+    c_matrix = [[fp32(-(2.0 ** -32 - 2.0 ** (-56 + 4 * part + 2 * (i >> 3) + (j >> 3)))) for j in range(16)]
+                for i in range(16)]
+    return matrix_case(instr_word(E5M2, E5M2), a_matrix, b_matrix, c_matrix)
+
+
+def pow2_fraction(exponent):
+    return Fraction(2) ** exponent
+
+
+def event_lane(index, offset):
+    """Lane of a row's (or column's) one special product. Rows r and r + 8 of one element get two lanes,
+    and offsets 0 and 2 together give each element all four."""
+    return ((index >> 1) + (index >> 3) + offset) % 4
+
+
+def positive_zero_lanes(a_side, offset):
+    """C = -0 and -0 products, but one +0 product per element, in a lane that the row (or column) sets.
+
+    No later product is +0, so a lane whose +0 were taken as -0 would leave -0 in D, where +0 is due.
+    """
+    one, negative, positive = fp8(1, E4M3), 0x80, 0x00
+    if a_side:
+        a_matrix = filled(16, 32, negative)
+        b_matrix = filled(32, 16, one)
+        for i in range(16):
+            a_matrix[i][4 * ((i + 3 * (i >> 3)) % 8) + event_lane(i, offset)] = positive
+    else:
+        a_matrix = filled(16, 32, one)
+        b_matrix = filled(32, 16, negative)
+        for j in range(16):
+            b_matrix[4 * ((3 * j + 1) % 8) + event_lane(j, offset)][j] = positive
+    return matrix_case(instr_word(E4M3, E4M3), a_matrix, b_matrix, filled(16, 16, 0x80000000))
+
+
+def special_lanes(rng, a_side, offset, fmt=E5M2):
+    """One infinity or NaN per element, in a lane that the column (or row) sets, among finite values.
+
+    Every fourth row (column) of the other operand is zero, so its infinities give NaN. The other operand
+    is positive in rows (columns) 0 to 7 and negative in 8 to 15, so every element sees both signs. In
+    E4M3, which has no infinity, the NaN sits among the largest finite values, 416 and 448.
+    """
+    a_matrix = [[byte & 0x7F | (i >> 3) << 7 for byte in row]
+                for i, row in enumerate(random_matrix(rng, 16, 32, fmt, spread=2.0, zero_rate=0.0))]
+    b_matrix = [[byte & 0x7F | (j >> 3) << 7 for j, byte in enumerate(row)]
+                for row in random_matrix(rng, 32, 16, fmt, spread=2.0, zero_rate=0.0)]
+    if fmt == E5M2:
+        specials = (0x7C, 0xFC, 0x7D, 0xFF)
+    else:
+        specials = (0x7F, 0xFF, 0x7F, 0xFF)
+    largest = (0x7E, 0xFD, 0xFE, 0x7D)
+    for index in range(16):
+        k = 4 * ((5 * index + 2) % 8) + event_lane(index, offset)
+        special = specials[(index + index // 4) % 2] if index % 4 != 2 else specials[2 + index // 8]
+        if a_side:
+            if fmt == E4M3:
+                a_matrix[index][k & ~3:(k & ~3) + 4] = largest
+            a_matrix[index][k] = special
+            for row in range(32):
+                b_matrix[row][index] = b_matrix[row][index] & 0x80 if index % 4 == 3 else b_matrix[row][index]
+        else:
+            if fmt == E4M3:
+                for lane in range(4):
+                    b_matrix[(k & ~3) + lane][index] = largest[lane]
+            b_matrix[k][index] = special
+            if index % 4 == 3:
+                a_matrix[index] = [byte & 0x80 for byte in a_matrix[index]]
+    return matrix_case(instr_word(fmt, fmt), a_matrix, b_matrix, random_c(rng))
+
+
+def negative_zeros():
+    """-0 products against C = -0 in every element, k-step and pass, so D is -0 everywhere."""
+    return matrix_case(instr_word(E4M3, E4M3), filled(16, 32, 0x80), filled(32, 16, fp8(1, E4M3)),
+                       filled(16, 16, 0x80000000))
+
+
 # BROADCAST AND PERMUTATION CASES
 
 def bcast_cases():
@@ -686,6 +936,35 @@ def config_cases():
     return cases
 
 
+# FIRST PRODUCT AFTER A CORE RESET
+
+def window_cases():
+    """A product of finite operands whose D values all differ between the reset CONFIG and 0x0000, and in which
+    every k-step changes every D value under both, so that a lost operand beat shows in D.
+
+    Broadcast size 1 from block 1 gives rows 0 to 3 the A lanes of rows 4 to 7, and pattern 3 gives every
+    column the B lane two columns along. None of the product's C beats is in time after the reset, so the
+    testbench sends this case as traffic ahead of it to leave the same C in staging.
+    """
+    rng = random.Random(0x57494E44)
+    a_matrix = random_matrix(rng, 16, 32, E4M3, spread=2.0, zero_rate=0.0, subnormal_rate=0.0)
+    b_matrix = random_matrix(rng, 32, 16, E4M3, spread=2.0, zero_rate=0.0, subnormal_rate=0.0)
+    instr = instr_word(E4M3, E4M3, bcast_size=1, bcast_block=1, b_pattern=3)
+    case = matrix_case(instr, a_matrix, b_matrix, random_c(rng, spread=2.0), config1=0x0000)
+
+    # Finite D that differs in every value, and again without any one k-step
+    results = {config: unpack_d(case.expected(config)) for config in (case.config0, case.config1)}
+    for config, d_matrix in results.items():
+        assert all(word & 0x7F800000 != 0x7F800000 for row in d_matrix for word in row)
+        for s in range(8):
+            a_without = [row[:4 * s] + [0] * 4 + row[4 * s + 4:] for row in a_matrix]
+            other = unpack_d(product(instr, pack_a(a_without), case.b_beats, case.c_beats, config))
+            assert all(word != other[i][j] for i, row in enumerate(d_matrix) for j, word in enumerate(row))
+    assert all(word != results[case.config1][i][j] for i, row in enumerate(results[case.config0])
+               for j, word in enumerate(row))
+    return [case]
+
+
 # FILE FORMAT
 
 def case_words(case):
@@ -715,6 +994,7 @@ GENERATORS = {
     'gaps.hex': gap_cases,
     'config.hex': config_cases,
     'pause.hex': pause_cases,
+    'window.hex': window_cases,
 }
 
 

@@ -16,7 +16,7 @@ module mxu_tb;
   localparam int C_BEAT_WORD = 520;
   localparam int D0_BEAT_WORD = 776;
   localparam int D1_BEAT_WORD = 1032;
-  localparam int MAX_CASES = 40;
+  localparam int MAX_CASES = 48;
   localparam int CASE_WORDS = 1 + PRODUCT_WORDS * MAX_CASES;
 
   // PRODUCT TIMING
@@ -190,6 +190,7 @@ module mxu_tb;
   int traffic_generation_start = NEVER;
   int traffic_origin = NEVER;  // beat 0 of one product, the others follow every PRODUCT_CYCLES
   bit traffic_stop = 1'b0;
+  int traffic_reset_gap = 0;   // cycles that the traffic leaves free after a core reset
 
   // Core reset as the ring side sees it
   int core_fall_edge = NEVER;       // first clk edge after rst_n falls
@@ -293,6 +294,25 @@ module mxu_tb;
       if (!mask[0] || case_word(index, 5) != 0 || case_word(index, 6) != 0 || case_word(index, 7) != 0)
         fail($sformatf("%s case %0d is malformed", name, index));
     end
+  endtask
+
+  // Products of a second file go after those already loaded, so one run can mix two files.
+  task automatic append_cases(string name, output int first);
+    logic [31:0] words [CASE_WORDS];
+    int count;
+    first = NONE;
+    for (int i = 0; i < CASE_WORDS; i++)
+      words[i] = '0;
+    $readmemh({"tests/cases/", name}, words);
+    count = words[0];
+    if (count < 1 || case_count + count >= MAX_CASES) begin
+      fail($sformatf("tests/cases/%s holds %0d products, and %0d are loaded", name, count, case_count));
+      return;
+    end
+    first = case_count;
+    for (int i = 0; i < PRODUCT_WORDS * count; i++)
+      case_words[1 + PRODUCT_WORDS * case_count + i] = words[1 + i];
+    case_count += count;
   endtask
 
   // NaN operands give a NaN result whatever C holds, so this product can start before its C beats arrive.
@@ -418,7 +438,8 @@ module mxu_tb;
       c_slot[at] = NONE;
     end
     for (int slot = oldest_product; slot < product_count; slot++)
-      product_lost_from[slot] = fall;
+      if (fall < product_lost_from[slot])
+        product_lost_from[slot] = fall;
     accept_from = fall + cycles - 1 + FIRST_ACCEPT;
     last_start = NONE;
   endfunction
@@ -878,7 +899,7 @@ module mxu_tb;
       // A core reset was scheduled, so the traffic starts again once the core accepts
       if (accept_from != accept_seen) begin
         accept_seen = accept_from;
-        start = accept_from + lead;
+        start = accept_from + traffic_reset_gap + lead;
         traffic_origin = start;
         continue;
       end
@@ -917,6 +938,11 @@ module mxu_tb;
     finish_products();
   endtask
 
+  // Element (7, 0) holds its pass 2 result in D staging from T + 79 and inserts it 27 cycles later (from
+  // T + 48 and 28 cycles later at depth 4).
+  localparam int PENDING_FALL_FIRST = (DOT_DEPTH == 2) ? 74 : 43;
+  localparam int PENDING_FALL_LAST = PENDING_FALL_FIRST + 10;
+
   task automatic run_after_reset();
     int r3_case;
     int other_case;
@@ -952,6 +978,16 @@ module mxu_tb;
     void'(add_product(other_case, start, DEFAULT_LEAD));
     start += PRODUCT_CYCLES + 24;
     void'(add_product(r3_case, start, DEFAULT_LEAD));
+
+    // One-cycle resets that fall around the cycle in which element (7, 0) sets its pass 2 result pending
+    // with the longest wait, so that the flush must cancel an insertion that is due after it has ended
+    start += D_LATENCY + BEATS + DEFAULT_LEAD;
+    for (int offset = PENDING_FALL_FIRST; offset <= PENDING_FALL_LAST; offset++) begin
+      void'(add_product(other_case, start, DEFAULT_LEAD));
+      add_core_reset(start + offset, 1);
+      start = accept_from + DEFAULT_LEAD;
+    end
+    void'(add_product(other_case, start, DEFAULT_LEAD));
     finish_products();
   endtask
 
@@ -1270,6 +1306,11 @@ module mxu_tb;
   localparam int PHASE_DONE = 6;      // handshake over and STATUS[0] read 0
   localparam int PHASES = 7;
 
+  // Products at the first accepted edge after a core reset
+  int window_case = NONE;
+  int window_count = 0;
+  int window_slot [4];
+
   string phase_name [PHASES] = '{"idle", "unseen", "waiting", "acked", "dropped", "released", "done"};
   int phase_parity [PHASES];          // bit 0: after an even number of writes, bit 1: after an odd number
   logic [15:0] reset_run_value = CONFIG_RESET;
@@ -1359,7 +1400,9 @@ module mxu_tb;
     $display("%s at edge %0d, after %0d CONFIG writes", label, edge_count, writes_taken);
   endfunction
 
-  task automatic core_reset_case(int phase, int cycles, bit restore, bit refuse);
+  // With first_product set, a window.hex product starts at the first accepted edge after the reset, when the
+  // ring's CONFIG may not be back in the core yet, and the traffic resumes once it has finished.
+  task automatic core_reset_case(int phase, int cycles, bit restore, bit refuse, bit first_product = 1'b0);
     string label;
     int slot;
     int earliest;
@@ -1369,6 +1412,8 @@ module mxu_tb;
     int mark;
     int first_read;
     label = $sformatf("%s core reset of %0d cycles", phase_name[phase], cycles);
+    if (first_product)
+      label = {label, ", product at the first accepted edge"};
     bind_settled_value(slot, earliest);
     if (restore) begin
       begin_step(label);
@@ -1424,12 +1469,17 @@ module mxu_tb;
       fail($sformatf("bench: %s at edge %0d comes before edge %0d", label, fall, earliest));
     if (phase == PHASE_WAITING && fall >= load_edge(start))
       fail($sformatf("bench: %s at edge %0d comes after the load at edge %0d", label, fall, load_edge(start)));
+    if (first_product)
+      traffic_reset_gap = PRODUCT_CYCLES;
     if (phase != PHASE_UNSEEN)
       add_core_reset(fall, cycles);
+    if (first_product)
+      window_slot[window_count++] = add_product(window_case, accept_from, 0, 1'b1);
     add_epoch(CONFIG_RESET, fall);
     add_epoch(ring_value, fall);
     while (core_fall_edge != fall)
       @(posedge clk);
+    traffic_reset_gap = 0;
     check_settled_product(slot, label);
 
     // STATUS[0] from the fourth ring edge after rst_n falls, and a write that it refuses
@@ -1567,6 +1617,30 @@ module mxu_tb;
     found = 1'b1;
   endtask
 
+  // The window product must give other results under the reset value and under the ring's value in every D
+  // beat, so that each beat shows which one the core used.
+  task automatic pick_window_case();
+    logic [31:0] config0;
+    logic [31:0] config1;
+    bit differs;
+    append_cases("window.hex", window_case);
+    if (window_case == NONE || window_case >= case_count)
+      return;
+    config0 = case_word(window_case, CONFIG0_WORD);
+    config1 = case_word(window_case, CONFIG1_WORD);
+    if (config0[15:0] != CONFIG_RESET || config1[15:0] != reset_run_value)
+      fail($sformatf("window.hex has results for CONFIG %04h and %04h, not %04h and %04h", config0[15:0],
+                     config1[15:0], CONFIG_RESET, reset_run_value));
+    for (int beat = 0; beat < BEATS; beat++) begin
+      differs = 1'b0;
+      for (int column = 0; column < 8; column++)
+        differs |= case_word(window_case, D0_BEAT_WORD + 8 * beat + column)
+                    != case_word(window_case, D1_BEAT_WORD + 8 * beat + column);
+      if (!differs)
+        fail($sformatf("window.hex D beat %0d is the same under both CONFIG values", beat));
+    end
+  endtask
+
   // The ring takes its first flit at R3 while the resend of the reset value is still to come.
   task automatic first_flit_after_ring_reset(bit write, string label);
     int stamp;
@@ -1624,11 +1698,15 @@ module mxu_tb;
     int slot;
     int earliest;
     bit found;
+    int reset_traffic [16];
+    int reset_traffic_size;
+    int window_traffic [16];
     pick_reset_traffic(found);
     if (!found)
       return;
     for (int phase = 0; phase < PHASES; phase++)
       phase_parity[phase] = 0;
+    pick_window_case();
 
     fork
       traffic_loop(accept_from + DEFAULT_LEAD, DEFAULT_LEAD);
@@ -1655,6 +1733,18 @@ module mxu_tb;
         core_reset_case(PHASE_DONE, SHORT_RESET, 1'b0, 1'b0);
         core_reset_case(PHASE_DONE, LONG_RESET, 1'b0, 1'b0);
 
+        // None of the window product's C beats is in time, so its elements read the C that earlier products left
+        // in staging. The traffic sends the window case for these steps to make that the product's own C.
+        for (int i = 0; i < traffic_size; i++)
+          reset_traffic[i] = traffic_cases[i];
+        reset_traffic_size = traffic_size;
+        window_traffic[0] = window_case;
+        switch_traffic(window_traffic, 1);
+        wait_core_edges(BEATS);
+        core_reset_case(PHASE_IDLE, SHORT_RESET, 1'b0, 1'b0, 1'b1);
+        core_reset_case(PHASE_IDLE, LONG_RESET, 1'b0, 1'b0, 1'b1);
+        switch_traffic(reset_traffic, reset_traffic_size);
+
         // Ring reset alone
         ring_reset_case(PHASE_WAITING, SHORT_RING_RESET);
         ring_reset_case(PHASE_WAITING, LONG_RING_RESET);
@@ -1680,6 +1770,10 @@ module mxu_tb;
     join
     finish_products();
     report_steps();
+    for (int i = 0; i < window_count; i++)
+      if (window_slot[i] != NONE && product_match[window_slot[i]] != 0)
+        $display("%s ran under CONFIG %04h", product_name(window_slot[i]),
+                 case_word(window_case, product_match[window_slot[i]][0] ? CONFIG0_WORD : CONFIG1_WORD));
     for (int phase = PHASE_IDLE; phase < PHASE_DONE + 1; phase++)
       $display("phase %s: reset after an even number of writes %0d, after an odd number %0d", phase_name[phase],
                phase_parity[phase][0], phase_parity[phase][1]);
