@@ -212,7 +212,12 @@ data into every west and north hop, every C chain and every D chain, and each
 hold mux loads while ``flush`` is 1. Zeros therefore flush every hop and chain,
 and the flush clears each element's control state. ``FLUSH_CYCLES`` = 16, and
 the first accepted edge E19 is the two synchronizer edges, the 16 flush cycles
-and one. D values already in the chains when the reset hits can leave the
+and one. The C chains stop flushing ``ROWS`` = 8 cycles earlier than the
+others. Their last flush climbs one row a cycle from the south edge, and an
+element drops the operand beat that meets a flush, so with a common end the
+flush was still passing the north rows when the first beats of a product
+started at E19 reached them. One flush cycle clears a whole chain, since the
+control bits of every hop load every cycle. D values already in the chains when the reset hits can leave the
 array up to 17 cycles later, so the drain ignores the D chains for 8 cycles
 beyond the flush.
 

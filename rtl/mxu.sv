@@ -56,6 +56,7 @@ module mxu
 
   // DECODE
   logic                         accept;
+  logic                         c_flush_done;
   logic                         config_request;
   logic [CONFIG_BITS-1:0]       config_word;
   logic                         config_ack;
@@ -79,6 +80,7 @@ module mxu
     .config_ack     (config_ack),
     .config_stale   (config_stale),
     .accept         (accept),
+    .c_flush_done   (c_flush_done),
     .a_select       (a_select),
     .b_select       (b_select),
     .a_keep         (a_keep),
@@ -159,6 +161,7 @@ module mxu
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .accept       (accept),
+    .c_flush_done (c_flush_done),
     .c_valid      (c_valid),
     .c_data       (c_data),
     .c_feed_data  (c_feed_data),

@@ -18,6 +18,7 @@ module mxu_decode
 
   // RESET FLUSH
   output logic                          accept,
+  output logic                          c_flush_done,    // ROWS cycles ahead of accept
 
   // INPUT REGISTER STAGE
   output logic [ROWS*$clog2(ROWS)-1:0]  a_select,        // held for the whole product
@@ -38,12 +39,18 @@ module mxu_decode
   // FLUSH COUNTER
   logic [$clog2(FLUSH_CYCLES)-1:0] flush_count;
 
+  // The C chains stop flushing ROWS cycles ahead of the first accepted beat. Their last flush climbs one row a
+  // cycle, and it would otherwise still be passing the north rows when the first operand beats reach them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_count <= '0;
       accept <= 1'b0;
+      c_flush_done <= 1'b0;
     end else if (!accept) begin
       flush_count <= flush_count + 1'b1;
+      if (flush_count == $bits(flush_count)'(FLUSH_CYCLES - 1 - ROWS)) begin
+        c_flush_done <= 1'b1;
+      end
       if (flush_count == $bits(flush_count)'(FLUSH_CYCLES - 1)) begin
         accept <= 1'b1;
       end

@@ -6,6 +6,7 @@ module mxu_drain
   input  logic                        rst_n,
   input  logic                        scan_en,
   input  logic                        accept,
+  input  logic                        c_flush_done,
 
   // C PORT AND FEED
   input  logic                        c_valid,
@@ -49,7 +50,7 @@ module mxu_drain
       c_flush_q <= 1'b1;
     end else begin
       c_valid_q <= c_take;
-      c_flush_q <= !accept;
+      c_flush_q <= !c_flush_done;
     end
   end
 
