@@ -8,10 +8,18 @@ CHECK_PYTHON = $(OPENROAD) -python -no_splash -exit
 PYTHON ?= python3
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: floorplan-check scan-shift reset-xcheck
+.PHONY: floorplan-check floorplan-check-tile scan-shift reset-xcheck
 
 # FLOORPLAN
-# Both levels are checked even when the first fails, so that one run lists every fault.
+# Both levels are checked even when the first fails, so that one run lists every fault. The tile's check
+# alone serves the tile's sign-off, which runs before the top is placed.
+floorplan-check-tile: $(TILE_BUILD)/3_place.odb checks/floorplan_check.py
+	@mkdir -p $(CHECKS_BUILD)
+	@$(CHECK_PYTHON) checks/floorplan_check.py --level tile --def $(TILE_BUILD)/3_place.def \
+	  --lef $(ASAP7_LEFS) > $(CHECKS_BUILD)/floorplan_tile.log 2>&1; tile=$$?; \
+	grep -hv '^\[INFO\|ORD-0039' $(CHECKS_BUILD)/floorplan_tile.log; \
+	test $$tile -eq 0
+
 floorplan-check: $(TILE_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb checks/floorplan_check.py
 	@mkdir -p $(CHECKS_BUILD)
 	@$(CHECK_PYTHON) checks/floorplan_check.py --level tile --def $(TILE_BUILD)/3_place.def \

@@ -62,9 +62,9 @@ built = "build/mxu/tile_feeds.toml"
 [[fault]]
 name = "hop_pin"
 build = "make -f tests/faults/faults.mk hop-pin"
-command = "make floorplan-check CHECKS_BUILD=build/faults/floorplan -o build/mxu_tile/3_place.odb -o build/mxu/3_place.odb"
+command = "make floorplan-check-tile CHECKS_BUILD=build/faults/floorplan -o build/mxu_tile/3_place.odb"
 says = "outputs more than one track from their input's offset"
-needs = ["build/mxu_tile/3_place.def", "build/mxu/3_place.def", "build/mxu_tile/views/mxu_tile.lef"]
+needs = ["build/mxu_tile/3_place.def"]
 
 [[fault]]
 name = "tile_clock_threshold"
