@@ -32,9 +32,14 @@ supply                          M1 to M9, M8 and M9 carry power only          B
 
 The notch is blocked for placement and for routing on every metal layer, with
 the obstructions 0.096 um back from its two inner edges. A scan of the final
-DEF finds no cell, wire or supply shape inside it. The bank can therefore be
-placed against both inner edges, and its C and D wires end on the pins
-described below.
+DEF of run B finds no cell in the notch and no wire or supply shape inside the
+obstructions. The 0.096 um band is not empty, though. M2 and M3 signal wires
+reach up to 0.054 um past the west-facing edge, and past the north-facing edge
+a few signal wires reach up to 0.054 um, the ends of five M5 VSS straps
+0.023 um and the row's M1 and M2 VSS rail 0.009 um (run B). The abstract shows
+the whole notch free, so the bank must be kept 0.096 um clear of both inner
+edges to avoid these shapes. Its C and D wires end on the pins described
+below.
 
 The block must be placed in R0. Its pins and straps follow ASAP7's preferred
 directions (M4 and M8 horizontal, M5 and M9 vertical), so a rotated block
@@ -105,13 +110,13 @@ new drop run with its own points.
 The 3% drop limit per rail is shared between the levels because their drops
 add. Percentages are of 0.70 V.
 
-==========  =====  ====================  ====================  ================================  ===
+==========  =====  ====================  ====================  ================================  =====
 level       share  VDD                   VSS                   feed points a rail                run
-==========  =====  ====================  ====================  ================================  ===
+==========  =====  ====================  ====================  ================================  =====
 tile        1.0%   0.141% (0.99 mV)      0.134% (0.94 mV)      820, where top M6 lands on M5     T
-top         2.0%   1.270% (8.89 mV)      1.319% (9.23 mV)      67, bumps on the 40 um grid       B
-sum         3.0%   1.41%                 1.45%
-==========  =====  ====================  ====================  ================================  ===
+top         2.0%   1.270% (8.89 mV)      1.319% (9.23 mV)      67, bumps on the 40 um grid       B0
+sum         3.0%   1.41%                 1.45%                                                   T, B0
+==========  =====  ====================  ====================  ================================  =====
 
 Clock
 ~~~~~
@@ -125,18 +130,19 @@ Arrivals below are from the ``clk`` pin, with the driver's delay included.
 ===============================================  ==============  ==============  ======
 figure                                           SS              FF              run
 ===============================================  ==============  ==============  ======
-tile clock pins, nominal arrival (ps)            204.4 to 205.6  147.7 to 148.8  C, F
-insertion delay, latest sink, 5% derate          527.5 ps        338.7 ps        C, F
-skew across the block, nominal register arrival  30.4 ps         52.9 ps         C, F
-spread with derates (not judged)                 98.8 ps         90.2 ps         C, F
-mean arrival at the top's registers              477.1 ps        294.3 ps        B
-port registers off that mean, at most            16.9 ps         27.0 ps         B
+tile clock pins, nominal arrival (ps)            203.8 to 205.4  147.3 to 148.8  C
+insertion delay, latest sink, 5% derate          524.7 ps        336.4 ps        C
+skew across the block, nominal register arrival  29.0 ps         47.0 ps         C
+spread with derates (not judged)                 96.8 ps         85.2 ps         C
+mean arrival at the top's registers              477.1 ps        294.3 ps        B0
+port registers off that mean, at most            16.9 ps         27.0 ps         B0
 ===============================================  ==============  ==============  ======
 
 The limits are 590 ps for insertion delay and 100 ps for skew. The mean
-arrival at the top's own registers (360.9 ps at TT) is the reference of every
-``clk`` port budget. ``ring_clk`` reaches its registers at a mean of 91.4 ps at
-SS and 57.9 ps at FF (run B). The worst clock slew at TT is 24.4 ps (run B).
+arrival at the top's own registers (360.9 ps at TT, run B0) is the reference
+of every ``clk`` port budget. ``ring_clk`` reaches its registers at a mean of
+91.4 ps at SS and 57.9 ps at FF (run B0). The worst clock slew at TT is 24.4 ps
+(run B0).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -166,7 +172,7 @@ clocks are asynchronous. The CONFIG handshake between them is bounded by a
 888.9 ps maximum delay, and hold between them is not checked. The handshake
 needs ``clk`` to run at least four cycles per ``ring_clk`` cycle.
 
-Every budget held in run B, whose worst slacks are +79.3 ps for setup at SS
+Every budget held in run B0, whose worst slacks are +79.3 ps for setup at SS
 and +11.6 ps for hold at FF.
 
 The SDCs take this reference from ``at_mean_arrival``, a procedure that comes
@@ -194,8 +200,11 @@ reset           domain        released between          first transfer taken    
 
 Beats at E18 and earlier and flits before R3 are ignored. After a core reset
 the core loads the ring's CONFIG again before STATUS[0] reads 0, so no write
-needs repeating. With ``test_mode`` at 1 the synchronizers pass the pin resets
-straight through. A four-state simulation of the RTL from power-up, with both
+needs repeating. A product that starts before that reload, as early as E19,
+uses either the reset value or the ring's value for all of its beats. The
+bench's ``config_reset`` run starts such a product after core resets of 2 and
+80 cycles, and it passed in the bench check of run B. With ``test_mode`` at 1
+the synchronizers pass the pin resets straight through. A four-state simulation of the RTL from power-up, with both
 resets applied and released, found no unknown value on ``d_valid``,
 ``d_data``, ``ring_out_valid`` or ``ring_out_data`` (run C).
 
@@ -225,7 +234,7 @@ chain     ``scan_in`` y (um)  ``scan_out`` y (um)   clock         flops   invert
 0 to 15   522.636 to 158.124  same as ``scan_in``   ``clk``       5,068   no         C
 16        537.228             535.500               ``clk``       1,452   no         C
 17        439.548             535.932               ``clk``       1,453   yes        C
-18        240.828             536.364               ``clk``       1,452   no         C
+18        240.828             536.364               ``clk``       1,453   yes        C
 19        136.092             536.796               ``clk``       1,453   yes        C
 20        537.660             537.228               ``ring_clk``  50      no         C
 ========  ==================  ====================  ============  ======  =========  ===
@@ -240,20 +249,20 @@ Workload power
 ~~~~~~~~~~~~~~
 
 Power is taken at TT on the bench's ``workload`` run, back-to-back products
-on random operands that sustain 128 MACs a cycle (1,469.1 ns in all). The
-activity comes from a simulation without cell delays, so glitch power is left
-out.
+on random operands that sustain 128 MACs a cycle (1,469.1 ns in all, runs T
+and B0). The activity comes from a simulation without cell delays, so glitch
+power is left out.
 
-===============================================  ==========  ===
+===============================================  ==========  =====
 figure                                           value       run
-===============================================  ==========  ===
-block                                            201.8 mW    B
-sixteen tiles, 11.63 mW each                     186.0 mW    B, T
-top's own cells                                  15.7 mW     B
-top's clock network                              3.6 mW      B
-energy over the run                              296.4 nJ    B
+===============================================  ==========  =====
+block                                            201.8 mW    B0
+sixteen tiles, 11.63 mW each                     186.0 mW    B0, T
+top's own cells                                  15.7 mW     B0
+top's clock network                              3.6 mW      B0
+energy over the run                              296.4 nJ    B0
 one tile, of which clock 2.09 mW                 11.63 mW    T
-===============================================  ==========  ===
+===============================================  ==========  =====
 
 Tile
 ----
@@ -347,8 +356,8 @@ case                                        registers (SS)   spread      gates (
 ==========================================  ===============  ==========  ===========  ===
 under its own ``BUFx8_ASAP7_75t_L`` driver  223.9 to 275.9   52.0 ps     150.0 to     C
                                                                          209.3
-in place, all sixteen instances             237.8 to 292.0   53.4 ps
-in place at FF (not judged)                 136.9 to 166.8   29.5 ps                  F
+in place, all sixteen instances             237.6 to 292.0   53.4 ps                  C
+in place at FF (not judged)                 136.8 to 166.8   29.5 ps                  C
 ==========================================  ===============  ==========  ===========  ===
 
 In place the registers see the clock up to about 16 ps later than under the
@@ -384,8 +393,8 @@ capturing tile.
 figure                                                  value        run
 ======================================================  ===========  ===
 tile's worst setup slack at SS, hold slack at FF (ps)   +30.4, +9.4  T
-boundary paths, flat slack less model slack, SS setup   +2.0 ps      C
-boundary paths, flat slack less model slack, FF hold    +1.1 ps      C
+boundary paths, flat slack less model slack, SS setup   +2.3 ps      C
+boundary paths, flat slack less model slack, FF hold    +1.0 ps      C
 paths compared at each corner                           4,760        C
 ======================================================  ===========  ===
 
@@ -464,11 +473,16 @@ port, and the level above sets its own.
 
 What the sign-off runs checked on these views:
 
-* The GDS of each level was held against its database and run through DRC
-  and LVS (runs B and T).
+* The GDS of each level was held against its database and run through LVS
+  (runs B and T). The tile's GDS was run through DRC too (run T). The DRC of
+  run B had not ended, and the last DRC of the block is that of run B0 on its
+  earlier layout.
 * The tile's LEF and Liberty models were held against the LEF that the block
   was built with, with no difference (run B).
 * The tile models were compared with flat timing at SS and FF (run C).
+* The ports of each level agree in the LEF, the netlist and the three Liberty
+  files, every Liberty file is read without a warning, and the block's
+  abstract leaves the notch free (run H).
 * The layout netlists were proved equal to the synthesized netlist and to the
   RTL with ``scan_en`` and ``test_mode`` at 0 and the scan outputs left out,
   simulated with every bench run, and shifted through every chain (runs B, T
@@ -477,47 +491,101 @@ What the sign-off runs checked on these views:
 
 What was not checked:
 
-* DRC is sampled. The deck ran on 491 of the block's 2,451 windows of 10 um
-  and on 36 of the tile's 81, and the other windows have not been checked.
-  Markers in rules that stock blocks break too (520,192 in 14 rules at the
-  block, 16,682 in 8 rules at the tile) are not judged.
+* DRC is sampled. At the block the deck ran on 491 of the 2,451 windows of
+  10 um (run B0), and no further draw of the block has been completed. At the
+  tile it ran on ten draws, the 36 windows of run T and nine more draws of 36
+  (run D), which together cover 78 of the 81 windows. The other windows have
+  not been checked. Markers in rules that stock blocks break too (520,192 in
+  14 rules at the block in run B0, 16,682 in 8 rules at the tile in run T) are
+  not judged.
 * ASAP7 has no LVS deck. The sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device, and inside the block the tiles were
   traced to their pins only.
 * One set of RC rules serves every corner, so the SS, TT and FF SPEF files
-  hold the same parasitics (47.8 pF of wire in the block's own nets, 22.11 pF
-  in the tile).
-* No run behind the figures here compared the block's own timing models
-  with the routed block. ``make handoff`` ends with that comparison at SS and
-  FF. Neither level's TT model has been compared with anything.
+  hold the same parasitics (47.8 pF of wire in the block's own nets in run
+  B0, 22.11 pF in the tile in run T).
+* The block's own timing models do not yet pass the comparison with the
+  routed block (run H). Of the 4,588 port figures compared at each of SS and
+  FF, all but five agree within 10 ps. The five are hold figures, where the
+  model asks for more hold time than the routed block needs:
+  ``ring_in_data[0]`` (+17.8 ps at SS, +10.8 ps at FF), ``ring_in_data[1]``
+  (+14.7 ps, +10.6 ps) and ``a_instr[8]`` (+15.1 ps at SS). Neither level's TT
+  model has been compared with anything.
 * No sign-off run reads the hand-off folder itself. It is tied to the runs by
-  the manifest's checksums.
+  the manifest's checksums, and the manifest of this build has not been
+  written, since it needs the report of run B.
 * The mutation runs leave four survivors at the block (2 and 29 in all
-  modules, 96 and 105 in the control), read as unable to change an output
-  under the protocol, and four at the tile (1, 10 and 19 in all modules, 92
-  in the control). They remain weaknesses of the bench.
+  modules, 96 and 105 in the control, runs B and RB), read as unable to change
+  an output under the protocol, and three at the tile (1 and 19 in all
+  modules, 92 in the control, runs T and RT). They remain weaknesses of the
+  bench.
 * The drop check is static with ideal sources at the feed points. No dynamic
   drop or electromigration check has been run, and ASAP7 has no antenna rules.
 * Clock-domain crossings were checked for structure in ``func`` only.
-* No product has run under the CONFIG reset value in the window after a core
-  reset that the Durgapurite-MXU interface allows, so that case is not
-  exercised.
 
 Runs
 ----
 
-=====  ============================================================================  ========  ================
-key    run                                                                           commit    result
-=====  ============================================================================  ========  ================
-T      whole sign-off run of ``mxu_tile``                                            1e62833   SIGNOFF PASS
-B      whole sign-off run of ``mxu`` on the views of T, and its final DEF            ebeb05f   SIGNOFF PASS
-C      the project's own checks on the netlists and parasitics of B and T, as        ebeb05f   every check
-       ``make signoff`` runs them (flat timing, tile instances, block clock at SS,             passes
-       scan shift, reset X, tile latency)
-F      the block clock check (``checks/block_clock.py``) on the same inputs as C     ebeb05f   passes
-       with ASAP7's FF libraries and the FF parasitics of B and T
-=====  ============================================================================  ========  ================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 12 32
 
-Runs T, B and C are those of the run record "Second reading of the plan:
-CONFIG reload and tile feed points" in ``runs/``. ``make signoff`` now runs
-the block clock check of run F too.
+   * - key
+     - run
+     - commit
+     - result
+   * - T
+     - whole sign-off run of ``mxu_tile`` in the release build
+     - 2d56bab
+     - ``SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros,
+       antenna, levels, record``
+   * - RT
+     - release run of ``mxu_tile`` (``make release-tile``) in the same build
+     - 2d56bab
+     - ``SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, macros,
+       antenna, levels``
+   * - B
+     - whole sign-off run of ``mxu`` on the views of T in the release build,
+       and its final DEF
+     - 2d56bab
+     - not ended when these notes were written. Every check that had ended
+       passed, and DRC, levels, goals, faults and record were still to come.
+   * - RB
+     - release run of ``mxu`` (``make release-top``) in the same build
+     - 2d56bab
+     - not ended when these notes were written. Every check that had ended
+       passed.
+   * - C
+     - the project's own checks on the netlists and parasitics of B and T, as
+       ``make signoff`` runs them after the sign-off runs (floorplan, scan
+       shift, reset X, tile latency, flat timing, tile instances, block clock
+       at SS and FF). They read the netlist and parasitics that B had extracted
+       before its end.
+     - 2d56bab
+     - every check passes
+   * - H
+     - the hand-off check of ``make handoff`` on the release build's hand-off
+       folder
+     - 2d56bab
+     - ``handoff check: FAIL (5 faults, 196 s)``
+   * - D
+     - the sign-off's DRC check alone on nine more draws of windows (seeds 1
+       to 9), run in the working build on a tile GDS and DEF with the same
+       SHA-256 as those of T
+     - before 2d56bab
+     - every draw passes with no judged marker
+   * - B0
+     - earlier whole sign-off run of ``mxu`` on the same tile LEF and Liberty
+       views, before the C chains' early flush end (``abb9154``) changed the
+       top's RTL and layout
+     - ebeb05f
+     - ``SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, faults,
+       record``
+
+T, RT, B, RB, C and H are runs of the release build of commit ``2d56bab``,
+made from an empty build folder. The tile's DEF, LEF and Liberty views in
+that build are the same files as in the earlier runs, and T gives the same
+figures as the tile's earlier run of commit ``1e62833``, except that mutant 10
+no longer survives. B0 is the top's run of the run record "Second reading of the
+plan: CONFIG reload and tile feed points" in ``runs/``. Its figures stand
+where run B has not yet given its own.
