@@ -21,6 +21,13 @@ run  level, depth             stage    WNS               TNS    hold       overf
 11   top, 2, plain filler     signoff  +57.5 (s)         0      +12.7 (s)  0         0    3605        ``08-top-filler.rst``
 12   tile, 2, feed points     signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``09-review-cases.rst``
 13   top, 2, CONFIG reload    signoff  +79.3 (s)         0      +11.6 (s)  0         0    3657        ``09-review-cases.rst``
+14   tile, fault fails        signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``10-closure.rst``
+15   tile, clean build        signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``10-closure.rst``
+16   tile, clean build        release  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``10-closure.rst``
+17   top, early C flush end   signoff  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``10-closure.rst``
+18   top, early C flush end   release  running           n/a    n/a        n/a       n/a  3606        ``10-closure.rst``
+19   tile, drc seeds 1 to 9   drc      n/a               n/a    n/a        n/a       0    n/a         ``10-closure.rst``
+20   both, mutant seeds 1, 2  mutants  n/a               n/a    n/a        n/a       n/a  n/a         ``10-closure.rst``
 ===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
 
 (e): synthesis's own estimate with ideal clocks. (s): figure from a sign-off run on the routed layout, partial (slack,

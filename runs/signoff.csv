@@ -2,20 +2,20 @@ name,figure,value
 mxu,bench_dot_depth,2
 mxu,bench_drain_cycles,55
 mxu,bench_macs_per_cycle,128
-mxu,cell_area_um2,3657.17
+mxu,cell_area_um2,3606.36
 mxu,core_area_um2,236361
 mxu,die_area_um2,238487
 mxu,excepted_endpoints,32
 mxu,exceptions,13
-mxu,hold_slack_ns,0.011619
+mxu,hold_slack_ns,0.01141
 mxu,macs_per_cycle_per_depth,64
 mxu,max_delays_ns,0.8889
 mxu,period_ns,0.8889
-mxu,power_mw,201.782
-mxu,setup_slack_ns,0.079329
-mxu,synth_cells,13883
-mxu,timed_endpoints,33380
-mxu,wire_length_um,335055
+mxu,power_mw,201.197
+mxu,setup_slack_ns,0.054715
+mxu,synth_cells,13884
+mxu,timed_endpoints,33384
+mxu,wire_length_um,333938
 mxu_tile,bench_dot_depth,2
 mxu_tile,bench_drain_cycles,55
 mxu_tile,bench_macs_per_cycle,128
@@ -26,7 +26,7 @@ mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
 mxu_tile,hold_slack_ns,0.009371
 mxu_tile,period_ns,0.8889
-mxu_tile,power_mw,11.627
+mxu_tile,power_mw,11.6256
 mxu_tile,setup_slack_ns,0.030354
 mxu_tile,synth_cells,28853
 mxu_tile,timed_endpoints,21020
