@@ -162,6 +162,9 @@ tile-latency: $(TILE_BUILD)/6_final.odb
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, since a session with several corners
 # gives every model the slow corner's clock-to-output delays.
+# Pattern stamps would otherwise be deleted as intermediate files, and the views redone by the next make.
+.PRECIOUS: $(TILE_BUILD)/stamps/views_%
+
 $(TILE_BUILD)/stamps/views_%: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/stamps/spef $(TILE_FUNC_SDC) flow/tile/views.tcl \
   flow/common/read_corners.tcl FORCE
 	@flow/stamp.sh $@ -v "$(TILE_BACK_VALUES)" $(filter-out FORCE,$^)
