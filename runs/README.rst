@@ -25,10 +25,14 @@ run  level, depth             stage    WNS               TNS    hold       overf
 15   tile, clean build        signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``10-closure.rst``
 16   tile, clean build        release  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``10-closure.rst``
 17   top, early C flush end   signoff  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``10-closure.rst``
-18   top, early C flush end   release  running           n/a    n/a        n/a       n/a  3606        ``10-closure.rst``
+18   top, early C flush end   release  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``10-closure.rst``
 19   tile, drc seeds 1 to 9   drc      n/a               n/a    n/a        n/a       0    n/a         ``10-closure.rst``
 20   both, mutant seeds 1, 2  mutants  n/a               n/a    n/a        n/a       n/a  n/a         ``10-closure.rst``
 ===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
+
+Run 14 failed in its faults check (the tile's hop pin fault needed the top's
+placed DEF) and run 18 in its faults check (the hand-off check's fault, whose
+clean run fails); every other check of both passed.
 
 (e): synthesis's own estimate with ideal clocks. (s): figure from a sign-off run on the routed layout, partial (slack,
 electrical, clocks, placement, routing) or whole. The top's area is its own
