@@ -32,7 +32,11 @@ HANDOFF_TILE_FILES = $(addprefix $(HANDOFF_TILE)/,mxu_tile.gds mxu_tile.lef mxu_
 HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/,mxu.gds mxu.lef mxu.v mxu_func.sdc mxu_shift.sdc \
   $(foreach corner,$(HANDOFF_CORNERS),mxu_$(corner)_$(HANDOFF_LABEL_$(corner)).lib mxu_$(corner).spef))
 
+# Settings of the layout tool's timer for the block's models.
+VIEW_HOOKS ?= tools/view_hooks.tcl
+
 HANDOFF_TOP_ENV = PNR_LEF="$(ASAP7_LEFS) $(TILE_LEF)" PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+  VIEW_HOOKS=$(VIEW_HOOKS) \
   PNR_LIBERTY_SS="$(ASAP7_SS_LIBS) $(TILE_BUILD)/views/mxu_tile_SS.lib" \
   PNR_LIBERTY_TT="$(ASAP7_TT_LIBS) $(TILE_BUILD)/views/mxu_tile_TT.lib" \
   PNR_LIBERTY_FF="$(ASAP7_FF_LIBS) $(TILE_BUILD)/views/mxu_tile_FF.lib"
@@ -113,7 +117,7 @@ $(HANDOFF_TILE)/mxu_tile_$(1)_$(HANDOFF_LABEL_$(1)).lib: FORCE
 
 # One session for each corner, since a session with several gives every model the slow clock-to-output.
 $(HANDOFF_TOP)/mxu_$(1)_$(HANDOFF_LABEL_$(1)).lib: $(TOP_BUILD)/final.odb $(TOP_SPEF) \
-  $(TOP_FUNC_SDC) flow/handoff/views.tcl flow/common/read_corners.tcl
+  $(TOP_FUNC_SDC) flow/handoff/views.tcl flow/common/read_corners.tcl $(VIEW_HOOKS)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
 	@echo "timing model: $$@"
 	@$(HANDOFF_TOP_ENV) PNR_CORNERS=$(1) HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_SDC=$(TOP_FUNC_SDC) \

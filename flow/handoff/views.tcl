@@ -24,4 +24,10 @@ read_sdc $sdc
 read_spef $::env(HANDOFF_SPEF)
 
 # TIMING MODEL
+# The models are held to the routed block as the sign-off's timer sees it. The hooks set how the layout tool
+# times the inputs of a gate that carry one signal, so that it counts them as that timer does.
+if {[info exists ::env(VIEW_HOOKS)]} {
+  source $::env(VIEW_HOOKS)
+  view_timing_settings
+}
 write_timing_model -library_name $::env(HANDOFF_CELL)_$corner -cell_name $::env(HANDOFF_CELL) $::env(HANDOFF_LIBERTY)
