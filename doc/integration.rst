@@ -36,10 +36,12 @@ DEF of run B finds no cell in the notch and no wire or supply shape inside the
 obstructions. The 0.096 um band is not empty, though. M2 and M3 signal wires
 reach up to 0.054 um past the west-facing edge, and past the north-facing edge
 a few signal wires reach up to 0.054 um, the ends of five M5 VSS straps
-0.023 um and the row's M1 and M2 VSS rail 0.009 um (run B). The abstract shows
-the whole notch free, so the bank must be kept 0.096 um clear of both inner
-edges to avoid these shapes. Its C and D wires end on the pins described
-below.
+0.023 um and the row's M1 and M2 VSS rail 0.009 um (run B). The signal wires
+in the band belong to twelve nets of the top's own logic, two of them D
+outputs (a scan of the same DEF with each layer's default wire width). The
+abstract shows the whole notch free, so the bank must be kept 0.096 um clear
+of both inner edges to avoid these shapes. Its C and D wires end on the pins
+described below.
 
 The block must be placed in R0. Its pins and straps follow ASAP7's preferred
 directions (M4 and M8 horizontal, M5 and M9 vertical), so a rotated block
@@ -114,8 +116,8 @@ add. Percentages are of 0.70 V.
 level       share  VDD                   VSS                   feed points a rail                run
 ==========  =====  ====================  ====================  ================================  =====
 tile        1.0%   0.141% (0.99 mV)      0.134% (0.94 mV)      820, where top M6 lands on M5     T
-top         2.0%   1.270% (8.89 mV)      1.319% (9.23 mV)      67, bumps on the 40 um grid       B0
-sum         3.0%   1.41%                 1.45%                                                   T, B0
+top         2.0%   1.269% (8.89 mV)      1.332% (9.33 mV)      67, bumps on the 40 um grid       B
+sum         3.0%   1.41%                 1.47%                                                   T, B
 ==========  =====  ====================  ====================  ================================  =====
 
 Clock
@@ -134,15 +136,15 @@ tile clock pins, nominal arrival (ps)            203.8 to 205.4  147.3 to 148.8 
 insertion delay, latest sink, 5% derate          524.7 ps        336.4 ps        C
 skew across the block, nominal register arrival  29.0 ps         47.0 ps         C
 spread with derates (not judged)                 96.8 ps         85.2 ps         C
-mean arrival at the top's registers              477.1 ps        294.3 ps        B0
-port registers off that mean, at most            16.9 ps         27.0 ps         B0
+mean arrival at the top's registers              477.3 ps        294.2 ps        B
+port registers off that mean, at most            13.5 ps         25.5 ps         B
 ===============================================  ==============  ==============  ======
 
 The limits are 590 ps for insertion delay and 100 ps for skew. The mean
-arrival at the top's own registers (360.9 ps at TT, run B0) is the reference
+arrival at the top's own registers (361.7 ps at TT, run B) is the reference
 of every ``clk`` port budget. ``ring_clk`` reaches its registers at a mean of
-91.4 ps at SS and 57.9 ps at FF (run B0). The worst clock slew at TT is 24.4 ps
-(run B0).
+81.8 ps at SS and 51.3 ps at FF (run B). The worst clock slew at TT is 27.0 ps
+(run B).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -172,8 +174,8 @@ clocks are asynchronous. The CONFIG handshake between them is bounded by a
 888.9 ps maximum delay, and hold between them is not checked. The handshake
 needs ``clk`` to run at least four cycles per ``ring_clk`` cycle.
 
-Every budget held in run B0, whose worst slacks are +79.3 ps for setup at SS
-and +11.6 ps for hold at FF.
+Every budget held in run B, whose worst slacks are +54.7 ps for setup at SS
+and +11.4 ps for hold at FF.
 
 The SDCs take this reference from ``at_mean_arrival``, a procedure that comes
 with the sign-off command and picks the register whose arrival is nearest the
@@ -250,17 +252,17 @@ Workload power
 
 Power is taken at TT on the bench's ``workload`` run, back-to-back products
 on random operands that sustain 128 MACs a cycle (1,469.1 ns in all, runs T
-and B0). The activity comes from a simulation without cell delays, so glitch
+and B). The activity comes from a simulation without cell delays, so glitch
 power is left out.
 
 ===============================================  ==========  =====
 figure                                           value       run
 ===============================================  ==========  =====
-block                                            201.8 mW    B0
-sixteen tiles, 11.63 mW each                     186.0 mW    B0, T
-top's own cells                                  15.7 mW     B0
-top's clock network                              3.6 mW      B0
-energy over the run                              296.4 nJ    B0
+block                                            201.2 mW    B
+sixteen tiles, 11.63 mW each                     186.0 mW    B, T
+top's own cells                                  15.2 mW     B
+top's clock network                              3.3 mW      B
+energy over the run                              295.6 nJ    B
 one tile, of which clock 2.09 mW                 11.63 mW    T
 ===============================================  ==========  =====
 
@@ -471,12 +473,22 @@ FF at 0.77 V and 0 C. The models of both levels are written from the
 functional SDC without ``set_driving_cell``, so they hold no driver on any
 port, and the level above sets its own.
 
+The layout tool's timer, which writes the models, can time the inputs of a
+gate that carry one signal as switching together, which makes such a gate
+faster at the early corner of a path and slower at the late one; the
+sign-off's timer times them one by one. The block's models are written with
+such inputs timed one by one, as the sign-off's timer does, so that they give
+the routed block's figures. The tile's models are the ones the block was
+built and signed off with, written with the inputs timed as switching
+together. Against models of the same tile written the other way, they ask
+for 19.6 ps more hold time and 12.4 ps more setup time at ``d_in_data[24]``
+at SS (10.0 and 6.3 ps at FF), and differ by under 1.5 ps elsewhere, so they
+are the pessimistic side.
+
 What the sign-off runs checked on these views:
 
 * The GDS of each level was held against its database and run through LVS
-  (runs B and T). The tile's GDS was run through DRC too (run T). The DRC of
-  run B had not ended, and the last DRC of the block is that of run B0 on its
-  earlier layout.
+  and DRC (runs B and T).
 * The tile's LEF and Liberty models were held against the LEF that the block
   was built with, with no difference (run B).
 * The tile models were compared with flat timing at SS and FF (run C).
@@ -492,28 +504,24 @@ What the sign-off runs checked on these views:
 What was not checked:
 
 * DRC is sampled. At the block the deck ran on 491 of the 2,451 windows of
-  10 um (run B0), and no further draw of the block has been completed. At the
+  10 um (run B), and no further draw of the block has been completed. At the
   tile it ran on ten draws, the 36 windows of run T and nine more draws of 36
   (run D), which together cover 78 of the 81 windows. The other windows have
-  not been checked. Markers in rules that stock blocks break too (520,192 in
-  14 rules at the block in run B0, 16,682 in 8 rules at the tile in run T) are
+  not been checked. Markers in rules that stock blocks break too (519,284 in
+  16 rules at the block in run B, 16,682 in 8 rules at the tile in run T) are
   not judged.
 * ASAP7 has no LVS deck. The sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device, and inside the block the tiles were
   traced to their pins only.
 * One set of RC rules serves every corner, so the SS, TT and FF SPEF files
-  hold the same parasitics (47.8 pF of wire in the block's own nets in run
-  B0, 22.11 pF in the tile in run T).
-* The block's own timing models do not yet pass the comparison with the
-  routed block (run H). Of the 4,588 port figures compared at each of SS and
-  FF, all but five agree within 10 ps. The five are hold figures, where the
-  model asks for more hold time than the routed block needs:
-  ``ring_in_data[0]`` (+17.8 ps at SS, +10.8 ps at FF), ``ring_in_data[1]``
-  (+14.7 ps, +10.6 ps) and ``a_instr[8]`` (+15.1 ps at SS). Neither level's TT
-  model has been compared with anything.
+  hold the same parasitics (47.4 pF of wire in the block's own nets in run
+  B, 22.11 pF in the tile in run T).
+* The block's models were compared with the routed block at SS and FF only,
+  on 4,588 port figures a corner, all within 1.6 ps (run H). Neither level's
+  TT model has been compared with anything, and the tile's models were
+  compared with flat timing at their boundary paths, not port by port.
 * No sign-off run reads the hand-off folder itself. It is tied to the runs by
-  the manifest's checksums, and the manifest of this build has not been
-  written, since it needs the report of run B.
+  the manifest's checksums (run H).
 * The mutation runs leave four survivors at the block (2 and 29 in all
   modules, 96 and 105 in the control, runs B and RB), read as unable to change
   an output under the protocol, and three at the tile (1 and 19 in all
@@ -536,56 +544,42 @@ Runs
      - result
    * - T
      - whole sign-off run of ``mxu_tile`` in the release build
-     - 2d56bab
-     - ``SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros,
-       antenna, levels, record``
+     - b3dc101
+     - ``SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, record``
    * - RT
      - release run of ``mxu_tile`` (``make release-tile``) in the same build
-     - 2d56bab
-     - ``SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, macros,
-       antenna, levels``
+     - b3dc101
+     - ``SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, macros, antenna, levels``
    * - B
      - whole sign-off run of ``mxu`` on the views of T in the release build,
        and its final DEF
-     - 2d56bab
-     - not ended when these notes were written. Every check that had ended
-       passed, and DRC, levels, goals, faults and record were still to come.
+     - b3dc101
+     - ``SIGNOFF PASS mxu: 31 passed; not applicable: frozen, antenna, record``
    * - RB
      - release run of ``mxu`` (``make release-top``) in the same build
-     - 2d56bab
-     - not ended when these notes were written. Every check that had ended
-       passed.
+     - b3dc101
+     - ``SIGNOFF PASS mxu: 32 passed; not applicable: frozen, antenna``
    * - C
      - the project's own checks on the netlists and parasitics of B and T, as
        ``make signoff`` runs them after the sign-off runs (floorplan, scan
        shift, reset X, tile latency, flat timing, tile instances, block clock
-       at SS and FF). They read the netlist and parasitics that B had extracted
-       before its end.
-     - 2d56bab
+       at SS and FF)
+     - b3dc101
      - every check passes
    * - H
-     - the hand-off check of ``make handoff`` on the release build's hand-off
-       folder
-     - 2d56bab
-     - ``handoff check: FAIL (5 faults, 196 s)``
+     - ``make handoff`` on the release build: the views, the hand-off check
+       and the manifest
+     - b3dc101
+     - ``handoff check: PASS (0 faults, 174 s)``
    * - D
-     - the sign-off's DRC check alone on nine more draws of windows (seeds 1
-       to 9), run in the working build on a tile GDS and DEF with the same
-       SHA-256 as those of T
+     - the sign-off's DRC check alone on nine more draws of windows of the
+       tile (seeds 1 to 9), run in the working build on a tile GDS and DEF
+       with the same SHA-256 as those of T
      - before 2d56bab
      - every draw passes with no judged marker
-   * - B0
-     - earlier whole sign-off run of ``mxu`` on the same tile LEF and Liberty
-       views, before the C chains' early flush end (``abb9154``) changed the
-       top's RTL and layout
-     - ebeb05f
-     - ``SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, faults,
-       record``
 
-T, RT, B, RB, C and H are runs of the release build of commit ``2d56bab``,
-made from an empty build folder. The tile's DEF, LEF and Liberty views in
-that build are the same files as in the earlier runs, and T gives the same
-figures as the tile's earlier run of commit ``1e62833``, except that mutant 10
-no longer survives. B0 is the top's run of the run record "Second reading of the
-plan: CONFIG reload and tile feed points" in ``runs/``. Its figures stand
-where run B has not yet given its own.
+T, RT, B, RB, C and H are runs of the release build of commit ``b3dc101``,
+made from an empty build folder. Both levels' final DEF and GDS files and the
+tile's views in that build are byte for byte those of the earlier release
+build of commit ``2d56bab``, and only the block's Liberty models differ, in
+how the inputs of a gate that carry one signal are timed (Views).
