@@ -504,7 +504,9 @@ What the sign-off runs checked on these views:
 What was not checked:
 
 * DRC is sampled. At the block the deck ran on 491 of the 2,451 windows of
-  10 um (run B), and no further draw of the block has been completed. At the
+  10 um (run B), and on another draw of 491 (seed 1, on the same GDS after the
+  release build), which a script locates together in 764 distinct
+  windows. At the
   tile it ran on ten draws, the 36 windows of run T and nine more draws of 36
   (run D), which together cover 78 of the 81 windows. The other windows have
   not been checked. Markers in rules that stock blocks break too (519,284 in

@@ -143,12 +143,29 @@ that the release runs are never starved, stopped it at 00:03 with 66 of its
 491 windows run, when less than 5 GB was left beside the top's two runs. No
 verdict came from it.
 
+The same draw ran again after the release build, alone at ``-j 14`` in the
+working build on the same GDS and DEF, from 02:53 to the end of its check
+(run 26):
+
+::
+
+    PASS  drc          3 of 3 items passed, 5408 s
+
+``runs/drc_windows.py`` locates each window file of a draw by the clip box
+of its layers. It places the default draw's 491 files of run B in 471
+distinct windows and this draw's in 476, and the two draws
+together in 764 of the top's 2,451 windows; the count of distinct
+windows is lower than that of files, since windows at the die's and the
+notch's edges clip to boxes whose centres the script can place in a
+neighbouring window. No marker was judged in either draw; 523,095 markers of this draw lie in the 16 rules that stock blocks break too.
+
 What failed or went unchecked
 -----------------------------
 
 * Nothing in the sign-off runs, the own checks or the hand-off check failed.
-* DRC: the tile's windows (0, 4), (4, 4) and (4, 5), and 1,960 of the top's
-  2,451 windows, as before.
+* DRC: the tile's windows (0, 4), (4, 4) and (4, 5), and the top's windows
+  outside the 764 that the default draw and draw 1 located, of 2,451.
+  A second extra draw of the top has not been run.
 * The mutation survivors: 2, 29, 96 and 105 at the top and 1, 19 and 92 at
   the tile in the default draw, as listed in ``runs/10-closure.rst``.
 * The band of 0.096 um along the notch's inner edges holds wires of twelve
