@@ -246,6 +246,17 @@ its next product boundary. A transfer that the reset interrupted may or may
 not take effect before that, so the core ends with the reset value either way.
 Operand traffic continues throughout with the active configuration.
 
+Reset in test mode
+~~~~~~~~~~~~~~~~~~
+
+``test_mode`` is static, and may change only while both resets are low. At 1
+the pin resets reach the core and the ring node without their synchronizers,
+so each domain leaves reset at the edge of its pin. If ``rst_n`` rises between
+E0 and E1, the first beat that the core takes is the one at E17, two edges
+earlier than at ``test_mode`` 0. If ``ring_rst_n`` rises between R0 and R1,
+the first flit taken is the one at R1. The products, the D beats and the
+ring's accesses that follow are those of the sections above.
+
 Configuration ring
 ------------------
 

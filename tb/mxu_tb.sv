@@ -36,6 +36,8 @@ module mxu_tb;
   localparam int SYNC_STAGES = 2;
   localparam int FIRST_ACCEPT = SYNC_STAGES + FLUSH_CYCLES + 1;  // E0 to E19
   localparam int RING_FIRST_ACCEPT = SYNC_STAGES + 1;
+  localparam int TEST_FIRST_ACCEPT = FIRST_ACCEPT - SYNC_STAGES;            // E0 to E17 in test mode
+  localparam int TEST_RING_FIRST_ACCEPT = RING_FIRST_ACCEPT - SYNC_STAGES;  // R0 to R1 in test mode
   localparam int INITIAL_RESET_EDGES = 8;
   localparam int DEFAULT_LEAD = 20;
 
@@ -988,6 +990,64 @@ module mxu_tb;
       start = accept_from + DEFAULT_LEAD;
     end
     void'(add_product(other_case, start, DEFAULT_LEAD));
+    finish_products();
+    reset_in_test_mode(other_case);
+  endtask
+
+  // RESET IN TEST MODE
+  localparam int TEST_RESET = 16;
+  localparam int TEST_RING_RESET = 2;
+
+  // test_mode may change only while both resets are low, so the ring reset falls inside the core reset.
+  // The run ends in test mode.
+  task automatic reset_in_test_mode(int other_case);
+    int nan_case;
+    int fall;
+    int start;
+    int release_edge;
+    int stamp;
+    nan_case = add_nan_case();
+    fall = edge_count + 4;
+    add_core_reset(fall, TEST_RESET);
+    accept_from = fall + TEST_RESET - 1 + TEST_FIRST_ACCEPT;
+
+    // Beats at E16 are ignored, and a product takes its beat 0 and C beat 0 at E17
+    stray_a[accept_from - 1] = 1'b1;
+    stray_c[accept_from - 1] = 1'b1;
+    void'(add_product(nan_case, accept_from, 0, 1'b1));
+    start = accept_from + (PRODUCT_CYCLES > BEATS + DEFAULT_LEAD ? PRODUCT_CYCLES : BEATS + DEFAULT_LEAD);
+    void'(add_product(other_case, start, DEFAULT_LEAD));
+
+    // Ring reset and test mode
+    wait_edge(fall);
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.25);
+    ring_rst_n = 1'b0;
+    if (rst_n !== 1'b0)
+      fail("bench: rst_n is high when test_mode rises");
+    test_mode = 1'b1;
+    release_edge = ring_edge_count + TEST_RING_RESET;
+    ring_accept_from = release_edge + TEST_RING_FIRST_ACCEPT;
+
+    // The write at R0 is ignored, the ID read at R1 is served
+    ring_put(0, flit(1'b1, 0, CONFIG_ADDRESS, REFUSED_CONFIG), '0, '0, 1'b1);
+    ring_put(1, flit(1'b0, 0, ID_ADDRESS, 16'h0), flit(1'b0, 127, ID_ADDRESS, RING_ID));
+    ring_put(2, flit(1'b0, 0, STATUS_ADDRESS, 16'h0), flit(1'b0, 127, STATUS_ADDRESS, STATUS_PENDING));
+    fork
+      begin
+        wait_ring_edge(release_edge);
+        #(ring_period_ns * 0.25);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        wait_ring_edge(release_edge - 2);
+        ring_burst(3, "first flits after a ring reset in test mode");
+      end
+    join
+    if (ring_taken[1] != ring_accept_from)
+      fail($sformatf("bench: ID read at ring edge %0d, not %0d", ring_taken[1], ring_accept_from));
+    wait_config_taken(1'b0, stamp);
+    ring_expect_value(1'b0, CONFIG_ADDRESS, 16'h0, CONFIG_RESET, "read CONFIG in test mode");
     finish_products();
   endtask
 
