@@ -46,9 +46,11 @@ sim-depth4:
 	@tail -n 1 build/depth4/arith.log | grep -q "^BENCH PASS"
 
 # SIGN-OFF
+BENCH_CORES ?= $(shell nproc)
+
 bench:
-	signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage --out build/signoff/bench_tile
-	signoff run signoff/mxu.toml --only lock,design,bench,coverage --out build/signoff/bench_top
+	signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage -j $(BENCH_CORES) --out build/signoff/bench_tile
+	signoff run signoff/mxu.toml --only lock,design,bench,coverage -j $(BENCH_CORES) --out build/signoff/bench_top
 
 mutants:
 	signoff run signoff/mxu.toml --only mutants --out build/signoff/mutants_top
@@ -60,8 +62,20 @@ early: tile-ci
 	$(MAKE) top-place $(CI_TILE)
 	signoff run signoff/mxu.toml --early $(TOP_BUILD)/3_place.def --out build/signoff/early_top
 
-ci: model-test reset-xcheck bench mutants early tile-equiv
-	$(MAKE) floorplan-check $(CI_TILE)
+# CI runs in three lanes side by side, since the mutation run alone takes most of its time. The bench and the
+# flow lanes take few cores, and each lane runs its own steps one after another.
+ci:
+	$(MAKE) -j 3 --output-sync=recurse ci-mutants ci-bench ci-flow
+
+.PHONY: ci-mutants ci-bench ci-flow
+ci-mutants: mutants
+
+ci-bench:
+	$(MAKE) -j 1 bench BENCH_CORES=4
+
+ci-flow:
+	$(MAKE) -j 1 model-test reset-xcheck early tile-equiv
+	$(MAKE) -j 1 floorplan-check $(CI_TILE)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs. A whole run and a release run side by side
 # get -j 7 each, which bounds their memory.
