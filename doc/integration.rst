@@ -206,7 +206,9 @@ needs repeating. A product that starts before that reload, as early as E19,
 uses either the reset value or the ring's value for all of its beats. The
 bench's ``config_reset`` run starts such a product after core resets of 2 and
 80 cycles, and it passed in the bench check of run B. With ``test_mode`` at 1
-the synchronizers pass the pin resets straight through. A four-state simulation of the RTL from power-up, with both
+the synchronizers pass the pin resets straight through, so the first beat is
+taken at E17 and the first flit at R1. The ``after_reset`` run checks both
+since commit ``47a5409`` (run F). A four-state simulation of the RTL from power-up, with both
 resets applied and released, found no unknown value on ``d_valid``,
 ``d_data``, ``ring_out_valid`` or ``ring_out_data`` (run C).
 
@@ -504,14 +506,12 @@ What the sign-off runs checked on these views:
 What was not checked:
 
 * DRC is sampled. At the block the deck ran on 491 of the 2,451 windows of
-  10 um (run B), and on another draw of 491 (seed 1, on the same GDS after the
-  release build), which a script locates together in 764 distinct
-  windows. At the
-  tile it ran on ten draws, the 36 windows of run T and nine more draws of 36
-  (run D), which together cover 78 of the 81 windows. The other windows have
-  not been checked. Markers in rules that stock blocks break too (519,284 in
-  16 rules at the block in run B, 16,682 in 8 rules at the tile in run T) are
-  not judged.
+  10 um (run B) and on two more draws of 491 (run D2), which a script
+  locates together in 982 distinct windows. At the tile it ran on fourteen
+  draws of 36 (runs T, D and D2), which together cover 80 of the 81
+  windows, all but the centre one. The other windows have not been checked.
+  Markers in rules that stock blocks break too (519,284 in 16 rules at the
+  block in run B, 16,682 in 8 rules at the tile in run T) are not judged.
 * ASAP7 has no LVS deck. The sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device, and inside the block the tiles were
   traced to their pins only.
@@ -525,9 +525,9 @@ What was not checked:
 * No sign-off run reads the hand-off folder itself. It is tied to the runs by
   the manifest's checksums (run H).
 * The mutation runs leave four survivors at the block (2 and 29 in all
-  modules, 96 and 105 in the control, runs B and RB), read as unable to change
+  modules, 96 and 105 in the control, runs B, RB and F), read as unable to change
   an output under the protocol, and three at the tile (1 and 19 in all
-  modules, 92 in the control, runs T and RT). They remain weaknesses of the
+  modules, 92 in the control, runs T, RT and F). They remain weaknesses of the
   bench.
 * The drop check is static with ideal sources at the feed points. No dynamic
   drop or electromigration check has been run, and ASAP7 has no antenna rules.
@@ -579,9 +579,21 @@ Runs
        with the same SHA-256 as those of T
      - before 2d56bab
      - every draw passes with no judged marker
+   * - D2
+     - the DRC check alone on more draws of windows, of the block (seeds 1 and
+       2) and of the tile (seeds 10 to 13), on the GDS of B and T
+     - d4e0ca7 to f0a47fb
+     - every draw passes with no judged marker
+   * - F
+     - the function checks of both levels (lock, design, bench, coverage,
+       gatesim, mutants) on the bench with the reset in test mode, on the
+       RTL and netlists of T and B
+     - 47a5409
+     - ``SIGNOFF PARTIAL``, all six checks pass at each level
 
 T, RT, B, RB, C and H are runs of the release build of commit ``b3dc101``,
-made from an empty build folder. Both levels' final DEF and GDS files and the
+made from an empty build folder. D2 and F judge the same files in the working
+build. Both levels' final DEF and GDS files and the
 tile's views in that build are byte for byte those of the earlier release
 build of commit ``2d56bab``, and only the block's Liberty models differ, in
 how the inputs of a gate that carry one signal are timed (Views).
