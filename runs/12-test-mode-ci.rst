@@ -124,4 +124,19 @@ figures::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, macros, antenna, levels
 
-The top's whole run on that commit started once the draws had ended.
+The top's whole run on that commit followed, once the draws had ended, on
+14 cores (1 h 55 min), with the tile's new whole run for its levels check::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 39 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mxu: 32 passed; not applicable: frozen, antenna
+
+Of the 89 figures of the tile's report and the 98 of the top's, all equal
+those of the release build's whole runs (setup +30.4 and +54.7 ps, hold +9.4
+and +11.4 ps, 201.2 mW at the top) but the bench's: the top's branch
+coverage rose from 98.2% to 98.8%, and the simulation time of the runs
+changed with the load of the machine. The release runs were not repeated on
+``f0a47fb``. The project's own checks and ``make handoff`` were not run
+again, since none of their inputs changed, and the hand-off manifest still
+names ``b3dc101``.
