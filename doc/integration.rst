@@ -507,7 +507,7 @@ What was not checked:
 
 * DRC is sampled. At the block the deck ran on 491 of the 2,451 windows of
   10 um (run B) and on two more draws of 491 (run D2), which a script
-  locates together in 982 distinct windows. At the tile it ran on fourteen
+  locates together in 982 distinct windows. At the tile it ran on eighteen
   draws of 36 (runs T, D and D2), which together cover 80 of the 81
   windows, all but the centre one. The other windows have not been checked.
   Markers in rules that stock blocks break too (519,284 in 16 rules at the
@@ -581,7 +581,7 @@ Runs
      - every draw passes with no judged marker
    * - D2
      - the DRC check alone on more draws of windows, of the block (seeds 1 and
-       2) and of the tile (seeds 10 to 13), on the GDS of B and T
+       2) and of the tile (seeds 10 to 17), on the GDS of B and T
      - d4e0ca7 to f0a47fb
      - every draw passes with no judged marker
    * - F

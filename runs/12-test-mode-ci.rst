@@ -3,7 +3,7 @@ After Release 1.0: reset in test mode, CI lanes and more DRC draws
 
 This record covers the work on the open points of Release 1.0 (the build of
 ``b3dc101``, ``runs/11-release.rst``): a bench step for the reset in test
-mode, CI in lanes, a second extra DRC draw of the top and three more of the
+mode, CI in lanes, a second extra DRC draw of the top and eight more of the
 tile. The layouts are those of the release build, byte for byte (top
 ``final.def`` and ``final.gds`` SHA-256 ``f98e1920`` and ``1d464068``, tile
 ``final.gds`` ``0b8d229b``), and no RTL, constraint or flow file changed.
@@ -85,14 +85,16 @@ its checks), the bench and flow lanes on four cores each (commit
 ``f0a47fb``). A clean clone of ``68b0f6c`` with the new Makefile and an empty
 home folder passed in 934 s (exit 0), with a DRC draw of the top running
 beside it on ten cores. The flow lane ended after about 13 minutes, and the
-mutation lane last.
+mutation lane last. On the idle machine, a clean clone of ``510d99f`` passed
+in 869 s (exit 0), its mutation run taking 861 s of it.
 
 DRC draws
 ---------
 
 The top's drc check ran on a third draw (``--only drc --seed 2 -j 10``, its
 own output folder), beside the other runs of this record, and the tile's on
-four more (seeds 10 to 13, ``-j 2`` each), all on the release build's GDS::
+eight more (seeds 10 to 17, ``-j 2`` or ``-j 3`` each), all on the release
+build's GDS::
 
     PASS  drc          3 of 3 items passed, 7728 s
             note: the deck ran on 491 of the die's 2451 windows; --seed draws others
@@ -105,13 +107,13 @@ of each draw (43 x 57 windows at the top, 9 x 9 at the tile):
 level  draws                      distinct windows        checked at least once
 =====  =========================  ======================  =========================
 top    default, seeds 1 and 2     471, 476, 472           982 of 2,451
-tile   default, seeds 1 to 13     36 each                 80 of 81, not (4, 4)
+tile   default, seeds 1 to 17     36 each                 80 of 81, not (4, 4)
 =====  =========================  ======================  =========================
 
-The tile's centre window (4, 4) is in none of fourteen draws. If each draw
+The tile's centre window (4, 4) is in none of eighteen draws. If each draw
 took 36 of the 81 windows at random, that would happen with a chance of
-about 3 in 10,000, so the draw seems not to reach that window. It has not
-been checked, and no further seed was tried.
+about 3 in 100,000, so the draw seems not to reach that window. It has not
+been checked.
 
 Whole runs on the new bench
 ---------------------------

@@ -36,7 +36,7 @@ run  level, depth             stage    WNS               TNS    hold       overf
 26   top, drc seed 1, again   drc      n/a               n/a    n/a        n/a       0    n/a         ``11-release.rst``
 27   both, test mode bench    func     n/a               n/a    n/a        n/a       n/a  n/a         ``12-test-mode-ci.rst``
 28   top, mutant seeds 1, 2   mutants  n/a               n/a    n/a        n/a       n/a  n/a         ``12-test-mode-ci.rst``
-29   top seed 2, tile 10-13   drc      n/a               n/a    n/a        n/a       0    n/a         ``12-test-mode-ci.rst``
+29   top seed 2, tile 10-17   drc      n/a               n/a    n/a        n/a       0    n/a         ``12-test-mode-ci.rst``
 30   tile, test mode bench    signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``12-test-mode-ci.rst``
 31   top, test mode bench     signoff  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``12-test-mode-ci.rst``
 ===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
@@ -48,7 +48,7 @@ build of Release 1.0 and all end in ``SIGNOFF PASS``. Run 25 was stopped for
 memory after 66 of its 491 windows and gave no verdict; run 26 is the same
 draw run alone afterwards. Runs 27 to 31 judge the files of the release
 build again, on the bench of commit ``47a5409`` (reset in test mode), and
-run 29 holds five more DRC draws. Runs 30 and 31, the whole runs of commit
+run 29 holds nine more DRC draws. Runs 30 and 31, the whole runs of commit
 ``f0a47fb``, end in ``SIGNOFF PASS``.
 
 (e): synthesis's own estimate with ideal clocks. (s): figure from a sign-off run on the routed layout, partial (slack,
