@@ -75,7 +75,7 @@ ci-bench:
 
 ci-flow:
 	$(MAKE) -j 1 model-test reset-xcheck early tile-equiv
-	$(MAKE) -j 1 floorplan-check $(CI_TILE)
+	$(MAKE) -j 1 floorplan-check-placed $(CI_TILE)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs. A whole run and a release run side by side
 # get -j 7 each, which bounds their memory.

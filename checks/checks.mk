@@ -8,24 +8,41 @@ CHECK_PYTHON = $(OPENROAD) -python -no_splash -exit
 PYTHON ?= python3
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: floorplan-check floorplan-check-tile scan-shift reset-xcheck
+.PHONY: floorplan-check floorplan-check-placed floorplan-check-tile scan-shift reset-xcheck
 
 # FLOORPLAN
 # Both levels are checked even when the first fails, so that one run lists every fault. The tile's check
 # alone serves the tile's sign-off, which runs before the top is placed.
+FLOORPLAN_TILE = $(CHECK_PYTHON) checks/floorplan_check.py --level tile --def $(TILE_BUILD)/3_place.def \
+  --lef $(ASAP7_LEFS)
+FLOORPLAN_TOP = $(CHECK_PYTHON) checks/floorplan_check.py --level top --def $(TOP_BUILD)/3_place.def \
+  --lef $(ASAP7_LEFS) $(TILE_LEF)
+
+# The final layouts are held to the edge clearance rule as well. They are read where they stand and are not
+# prerequisites, so that the check never starts a layout run, here or in a fault's copy of the build, and a
+# missing one fails the check. The top's is the layout after the metal-only ECO.
+FLOORPLAN_TILE_FINAL ?= $(TILE_BUILD)/final.def
+FLOORPLAN_TOP_FINAL ?= build/mxu_eco1/final.def
+
 floorplan-check-tile: $(TILE_BUILD)/3_place.odb checks/floorplan_check.py
 	@mkdir -p $(CHECKS_BUILD)
-	@$(CHECK_PYTHON) checks/floorplan_check.py --level tile --def $(TILE_BUILD)/3_place.def \
-	  --lef $(ASAP7_LEFS) > $(CHECKS_BUILD)/floorplan_tile.log 2>&1; tile=$$?; \
+	@$(FLOORPLAN_TILE) > $(CHECKS_BUILD)/floorplan_tile.log 2>&1; tile=$$?; \
 	grep -hv '^\[INFO\|ORD-0039' $(CHECKS_BUILD)/floorplan_tile.log; \
 	test $$tile -eq 0
 
+floorplan-check-placed: $(TILE_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb checks/floorplan_check.py
+	@mkdir -p $(CHECKS_BUILD)
+	@$(FLOORPLAN_TILE) > $(CHECKS_BUILD)/floorplan_tile.log 2>&1; tile=$$?; \
+	$(FLOORPLAN_TOP) > $(CHECKS_BUILD)/floorplan_top.log 2>&1; top=$$?; \
+	grep -hv '^\[INFO\|ORD-0039' $(CHECKS_BUILD)/floorplan_tile.log $(CHECKS_BUILD)/floorplan_top.log; \
+	test $$tile -eq 0 -a $$top -eq 0
+
 floorplan-check: $(TILE_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb checks/floorplan_check.py
 	@mkdir -p $(CHECKS_BUILD)
-	@$(CHECK_PYTHON) checks/floorplan_check.py --level tile --def $(TILE_BUILD)/3_place.def \
-	  --lef $(ASAP7_LEFS) > $(CHECKS_BUILD)/floorplan_tile.log 2>&1; tile=$$?; \
-	$(CHECK_PYTHON) checks/floorplan_check.py --level top --def $(TOP_BUILD)/3_place.def \
-	  --lef $(ASAP7_LEFS) $(TILE_LEF) > $(CHECKS_BUILD)/floorplan_top.log 2>&1; top=$$?; \
+	@$(FLOORPLAN_TILE) --final $(FLOORPLAN_TILE_FINAL) --clearance-list $(CHECKS_BUILD)/clearance_tile.list \
+	  > $(CHECKS_BUILD)/floorplan_tile.log 2>&1; tile=$$?; \
+	$(FLOORPLAN_TOP) --final $(FLOORPLAN_TOP_FINAL) --clearance-list $(CHECKS_BUILD)/clearance_top.list \
+	  > $(CHECKS_BUILD)/floorplan_top.log 2>&1; top=$$?; \
 	grep -hv '^\[INFO\|ORD-0039' $(CHECKS_BUILD)/floorplan_tile.log $(CHECKS_BUILD)/floorplan_top.log; \
 	test $$tile -eq 0 -a $$top -eq 0
 

@@ -24,6 +24,18 @@ CLOCK_PIN_RANGE = 1.0
 SIGNAL_LAYER_LIMIT = {"tile": 5, "top": 7}
 SUPPLY_LAYER_LIMIT = {"tile": 5, "top": 9}
 
+# EDGE CLEARANCE
+# Minimum spacing in um and its source. Drawn shapes keep half of it back from every edge of the outline.
+EDGE_SPACING = {
+    "M1": (0.018, "LEF"), "M2": (0.018, "LEF"), "M3": (0.018, "LEF"),
+    "M4": (0.024, "LEF"), "M5": (0.024, "LEF"), "M6": (0.032, "LEF"),
+    "M7": (0.032, "LEF"), "M8": (0.040, "LEF"), "M9": (0.040, "LEF"),
+    "V1": (0.018, "LEF"), "V2": (0.018, "LEF"), "V3": (0.018, "V3.S.1"),
+    "V4": (0.033, "V4.S.1-2-3"), "V5": (0.033, "V5.S.1-2-3"), "V6": (0.045, "V6.S.1-2-3"),
+    "V7": (0.045, "V7.S.1-2-3"), "V8": (0.057, "LEF"), "V9": (0.057, "LEF"),
+}
+CLEARANCE_LINES = 25   # detail lines printed; the list file holds them all
+
 # PORTS
 # Edge and width of every port. The tile's clock pin lies at its centre.
 TILE_PORTS = {
@@ -917,6 +929,317 @@ def check_top(report, block, flow_dir):
     check_top_chains(report, block, tiles)
 
 
+# EDGE CLEARANCE
+class Outline:
+    """The tile's square or the top's L, with each layer's minimum spacing in database units."""
+
+    def __init__(self, report, block, level):
+        die = block.getDieArea()
+        self.die = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+        self.notch = None
+        if level == "top":
+            self.notch = (dbu(block, FROZEN_NOTCH[0]), die.yMin(), die.xMax(), dbu(block, FROZEN_NOTCH[1]))
+        self.spacing = {name: dbu(block, value) for name, (value, _) in EDGE_SPACING.items()}
+        self.widest = max(self.spacing.values())
+        tech = block.getDataBase().getTech()
+        for name, (value, source) in EDGE_SPACING.items():
+            layer = tech.findLayer(name)
+            if layer is None:
+                report.fault(f"layer {name} of the clearance table is not in the technology")
+            elif source == "LEF" and lef_spacing(layer) != self.spacing[name]:
+                report.fault(f"technology LEF gives {microns(block, lef_spacing(layer)):.3f} um spacing on {name}, "
+                             f"the clearance table {value:.3f} um")
+
+    def depth(self, box, spacing):
+        """Twice the depth of a box past the clearance line in database units, and the edge, or None."""
+        x0, y0, x1, y1 = box
+        west, south, east, north = self.die
+        depths = [(spacing - 2 * (x0 - west), "west"), (spacing - 2 * (east - x1), "east"),
+                  (spacing - 2 * (y0 - south), "south"), (spacing - 2 * (north - y1), "north")]
+        if self.notch is not None:
+            notch_west, _, _, notch_north = self.notch
+            across = spacing - 2 * (notch_west - x1)
+            down = spacing - 2 * (y0 - notch_north)
+            if across > 0 and down > 0:
+                depths.append((across, "notch west-facing") if across <= down else (down, "notch north-facing"))
+        worst = max(depths)
+        return worst if worst[0] > 0 else None
+
+    def near(self, box):
+        return self.depth(box, self.widest) is not None
+
+    def holds(self, box):
+        x0, y0, x1, y1 = box
+        west, south, east, north = self.die
+        if x0 < west or y0 < south or x1 > east or y1 > north:
+            return False
+        return self.notch is None or not overlaps_area(box, self.notch)
+
+
+def lef_spacing(layer):
+    if layer.getType() == "CUT" and layer.getSpacing() == 0:
+        defaults = [rule.getDefault() for rule in layer.getTechLayerCutSpacingTableDefRules()]
+        return defaults[0] if defaults else 0
+    return layer.getSpacing()
+
+
+def overlaps_area(box, area):
+    return box[0] < area[2] and box[2] > area[0] and box[1] < area[3] and box[3] > area[1]
+
+
+def corners(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def subtract(box, cutter):
+    """Parts of a box outside another, as up to four boxes."""
+    if not overlaps_area(box, cutter):
+        return [box]
+    x0, y0, x1, y1 = box
+    parts = []
+    if cutter[0] > x0:
+        parts.append((x0, y0, cutter[0], y1))
+    if cutter[2] < x1:
+        parts.append((cutter[2], y0, x1, y1))
+    low, high = max(x0, cutter[0]), min(x1, cutter[2])
+    if cutter[1] > y0:
+        parts.append((low, y0, high, cutter[1]))
+    if cutter[3] < y1:
+        parts.append((low, cutter[3], high, y1))
+    return parts
+
+
+# Opcodes of the wire stream, for the patches
+WIRE_OPCODE_MASK = 0x1F
+WIRE_RECT = 14
+WIRE_OPERAND = 11
+
+
+class Shapes:
+    """Drawn shapes near the outline's edges as (net, layer, box, kind), with a count of all that were read."""
+
+    def __init__(self, block, outline):
+        self.block = block
+        self.outline = outline
+        self.found = []
+        self.read = 0
+        self.undecoded = set()
+        self.unknown = {}
+        self.via_boxes = {}
+
+    def add(self, net, layer, box, kind):
+        name = layer.getName() if layer is not None else "none"
+        if name not in self.outline.spacing:
+            self.unknown[name] = self.unknown.get(name, 0) + 1
+        elif self.outline.near(box):
+            self.found.append((net, name, box, kind))
+
+    def add_via(self, net, via, x, y, kind):
+        """A via's enclosures and cuts, expanded only when the via comes near an edge."""
+        if via is None:
+            self.undecoded.add(net)
+            return
+        key = (via.getObjectType(), via.getId())
+        if key not in self.via_boxes:
+            boxes = [(box.getTechLayer(), corners(box)) for box in via.getBoxes()]
+            names = [layer.getName() if layer is not None else "none" for layer, _ in boxes]
+            bounds = None
+            if boxes:
+                bounds = (min(box[0] for _, box in boxes), min(box[1] for _, box in boxes),
+                          max(box[2] for _, box in boxes), max(box[3] for _, box in boxes))
+            self.via_boxes[key] = (boxes, bounds, [name for name in names if name not in self.outline.spacing])
+        boxes, bounds, unknown = self.via_boxes[key]
+        if bounds is None:
+            self.undecoded.add(net)
+            return
+        for name in unknown:
+            self.unknown[name] = self.unknown.get(name, 0) + 1
+        if self.outline.near((bounds[0] + x, bounds[1] + y, bounds[2] + x, bounds[3] + y)):
+            for layer, (x0, y0, x1, y1) in boxes:
+                if layer is not None and layer.getName() in self.outline.spacing:
+                    self.add(net, layer, (x0 + x, y0 + y, x1 + x, y1 + y), kind)
+
+    def wires(self):
+        decoder = odb.dbWireDecoder
+        starts = (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE)
+        for net in self.block.getNets():
+            wire = net.getWire()
+            if wire is None:
+                continue
+            name = net.getName()
+
+            # Vias and patches from the decoder
+            reader = decoder()
+            reader.begin(wire)
+            point = None
+            points = 0
+            vias = 0
+            patches = []
+            operation = reader.next()
+            while operation != decoder.END_DECODE:
+                if operation in starts:
+                    point = None
+                elif operation in (decoder.POINT, decoder.POINT_EXT):
+                    values = reader.getPoint() if operation == decoder.POINT else reader.getPoint_ext()
+                    points += point is not None
+                    point = (values[0], values[1])
+                elif operation in (decoder.VIA, decoder.TECH_VIA) and point is not None:
+                    vias += 1
+                    via = reader.getVia() if operation == decoder.VIA else reader.getTechVia()
+                    self.read += 1
+                    self.add_via(name, via, point[0], point[1], "via")
+                elif operation == decoder.RECT and point is not None:
+                    patches.append((point, reader.getLayer()))
+                elif operation not in (decoder.ITERM, decoder.BTERM, decoder.RULE):
+                    self.undecoded.add(name)
+                operation = reader.next()
+
+            # Segments with their extensions
+            iterator = odb.dbWirePathItr()
+            iterator.begin(wire)
+            path = odb.dbWirePath()
+            piece = odb.dbWirePathShape()
+            segments = 0
+            via_shapes = 0
+            while iterator.getNextPath(path):
+                while iterator.getNextShape(piece):
+                    shape = piece.shape
+                    if shape.isVia():
+                        via_shapes += 1
+                        continue
+                    segments += 1
+                    self.read += 1
+                    self.add(name, shape.getTechLayer(), corners(shape.getBox()), "wire")
+            if segments != points or via_shapes != vias:
+                self.undecoded.add(name)
+
+            # The decoder's patch corners are output arguments that the Python wrapper cannot return, so they
+            # are read from the wire's opcode stream, where each patch is one opcode and three operands.
+            if patches:
+                self.patches(name, wire, patches)
+
+    def patches(self, name, wire, patches):
+        starts = [index for index in range(wire.length()) if wire.getOpcode(index) & WIRE_OPCODE_MASK == WIRE_RECT]
+        if len(starts) != len(patches):
+            self.undecoded.add(name)
+            return
+        for ((x, y), layer), index in zip(patches, starts):
+            if index + 3 >= wire.length() or any(wire.getOpcode(index + step) & WIRE_OPCODE_MASK != WIRE_OPERAND
+                                                 for step in (1, 2, 3)):
+                self.undecoded.add(name)
+                continue
+            x0, y0, x1, y1 = (wire.getData(index + step) for step in range(4))
+            self.read += 1
+            self.add(name, layer, (x + min(x0, x1), y + min(y0, y1), x + max(x0, x1), y + max(y0, y1)), "patch")
+
+    def supplies(self):
+        for net in self.block.getNets():
+            for swire in net.getSWires():
+                for box in swire.getWires():
+                    self.read += 1
+                    if box.isVia():
+                        via = box.getBlockVia() or box.getTechVia()
+                        x, y = box.getViaXY()
+                        self.add_via(net.getName(), via, x, y, "supply via")
+                    else:
+                        self.add(net.getName(), box.getTechLayer(), corners(box), "supply")
+
+    def fills(self):
+        for fill in self.block.getFills():
+            self.read += 1
+            self.add("fill", fill.getTechLayer(), corners(fill.getRect()), "fill")
+
+
+def pin_shapes(block):
+    pins = {}
+    for bterm in block.getBTerms():
+        if bterm.getNet() is None:
+            continue
+        for box in pin_boxes(bterm):
+            pins.setdefault((bterm.getNet().getName(), box.getTechLayer().getName()), []).append(corners(box))
+    return pins
+
+
+def check_cells_inside(report, block, outline):
+    outside = []
+    count = 0
+    for inst in block.getInsts():
+        count += 1
+        if not outline.holds(corners(inst.getBBox())):
+            outside.append(inst)
+    report.figure("cells in the outline", f"{count - len(outside)} of {count}")
+    for inst in outside[:10]:
+        x0, y0, x1, y1 = (microns(block, value) for value in corners(inst.getBBox()))
+        report.detail(f"{inst.getName()} ({inst.getMaster().getName()}) at ({x0:.3f}, {y0:.3f}, {x1:.3f}, {y1:.3f}) um")
+    if outside:
+        report.fault(f"{len(outside)} cells lie outside the outline")
+
+
+def check_clearance(report, block, level, list_file):
+    outline = Outline(report, block, level)
+    check_cells_inside(report, block, outline)
+
+    shapes = Shapes(block, outline)
+    shapes.wires()
+    shapes.supplies()
+    shapes.fills()
+    pins = pin_shapes(block)
+    report.figure("drawn shapes", f"{shapes.read} wires, vias, supply shapes and fills read, "
+                                  f"{len(shapes.found)} boxes within {microns(block, outline.widest) / 2:.4f} um "
+                                  f"of an edge")
+
+    # Shapes past the clearance line, less their parts inside a pin of their own net
+    offending = []
+    for net, layer, box, kind in shapes.found:
+        spacing = outline.spacing[layer]
+        parts = [box]
+        for pin in pins.get((net, layer), []):
+            parts = [part for piece in parts for part in subtract(piece, pin)]
+        depths = [depth for depth in (outline.depth(part, spacing) for part in parts) if depth is not None]
+        if depths:
+            depth, edge = max(depths)
+            offending.append((layer, net, kind, box, depth, edge))
+
+    for layer in EDGE_SPACING:
+        found = [entry for entry in offending if entry[0] == layer]
+        if not found:
+            continue
+        nets = {entry[1] for entry in found}
+        _, _, _, _, depth, edge = max(found, key=lambda entry: entry[4])
+        spacing = outline.spacing[layer]
+        report.figure(f"clearance {layer}", f"{len(found)} shapes of {len(nets)} nets, worst "
+                                            f"{microns(block, depth) / 2:.4f} um past the clearance line, "
+                                            f"{microns(block, depth - spacing) / 2:.4f} um past the {edge} edge "
+                                            f"(clearance {microns(block, spacing) / 2:.4f} um)")
+
+    lines = []
+    for layer, net, kind, box, depth, edge in sorted(offending, key=lambda entry: (-entry[4], entry[0], entry[1])):
+        x0, y0, x1, y1 = (microns(block, value) for value in box)
+        spacing = outline.spacing[layer]
+        lines.append(f"{net} {layer} {kind} ({x0:.4f}, {y0:.4f}, {x1:.4f}, {y1:.4f}) um, "
+                     f"{microns(block, depth) / 2:.4f} um past the clearance line, "
+                     f"{microns(block, depth - spacing) / 2:.4f} um past the {edge} edge")
+    for line in lines[:CLEARANCE_LINES]:
+        report.detail(line)
+    if len(lines) > CLEARANCE_LINES:
+        report.detail(f"and {len(lines) - CLEARANCE_LINES} more")
+    if list_file:
+        try:
+            with open(list_file, "w") as file:
+                file.writelines(line + "\n" for line in lines)
+        except OSError as error:
+            report.fault(f"cannot write the clearance list {list_file}: {error}")
+
+    if shapes.unknown:
+        count = sum(shapes.unknown.values())
+        report.fault(f"{count} drawn shapes on layers without an edge clearance: {', '.join(sorted(shapes.unknown))}")
+    if shapes.undecoded:
+        names = sorted(shapes.undecoded)
+        report.fault(f"wires of {len(names)} nets could not be decoded, such as {names[0]}")
+    if offending:
+        report.fault(f"{len(offending)} shapes break the edge clearance rule")
+
+
 # MAIN
 def main():
     parser = argparse.ArgumentParser()
@@ -924,6 +1247,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
+    parser.add_argument("--final", help="final DEF, held to the edge clearance rule")
+    parser.add_argument("--clearance-list", help="file for every shape that breaks the edge clearance rule")
     arguments = parser.parse_args()
     report = Report(arguments.level)
 
@@ -943,6 +1268,20 @@ def main():
             check_tile(report, block, arguments.flow)
         else:
             check_top(report, block, arguments.flow)
+
+        # The final layout goes into a database of its own, because a database holds only one block.
+        if arguments.final:
+            final_tech = Tech()
+            for lef in arguments.lef:
+                final_tech.readLef(lef)
+            open(arguments.final).close()
+            final_design = Design(final_tech)
+            final_design.readDef(arguments.final)
+            final_block = final_design.getBlock()
+            if final_block is None:
+                raise RuntimeError(f"{arguments.final} holds no design")
+            report.figure("final database", arguments.final)
+            check_clearance(report, final_block, arguments.level, arguments.clearance_list)
     except Exception as error:
         report.fault(f"check could not run: {type(error).__name__}: {error}")
 

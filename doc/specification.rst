@@ -379,6 +379,54 @@ The outline is frozen with the RTL (commit ``83b55f6``): tile 88.56 um
 square, die 424.656 x 561.6 um, notch x 317.52 to 424.656 um and y 0 to
 131.76 um.
 
+Edge clearance
+~~~~~~~~~~~~~~
+
+Every cell lies inside the outline, which is the tile's square or the top's
+L. Every wire, via and supply shape that the flow draws keeps at least half its
+layer's minimum spacing back from each edge of the outline, the outer edges
+and the notch's two inner edges alike, so that a neighbour that keeps the same
+half spacing can be abutted legally. Pin shapes are the only exception, and
+the part of a wire that lies within a pin shape of the same net on the same
+layer counts as the pin. The integration notes name no supply strap that joins
+the chip's grid at an edge, so no strap is excepted. The shapes inside cells
+(standard cells, fill, and the tile's own layout as seen from the top) are not
+drawn by the flow, and cells are held only to lie inside the outline. Distances
+are taken along x and y, so the band turns the notch's inner corner as a
+square.
+
+=====  ========  ==========  ====================  ==============
+layer  LEF (um)  rule        minimum spacing (um)  clearance (um)
+=====  ========  ==========  ====================  ==============
+M1     0.018     M1.S.1      0.018                 0.009
+M2     0.018     M2.S.1      0.018                 0.009
+M3     0.018     M3.S.1      0.018                 0.009
+M4     0.024     M4.S.1      0.024                 0.012
+M5     0.024     M5.S.1      0.024                 0.012
+M6     0.032     M6.S.1      0.032                 0.016
+M7     0.032     M7.S.1      0.032                 0.016
+M8     0.040     M8.S.1      0.040                 0.020
+M9     0.040     M9.S.1      0.040                 0.020
+V1     0.018     V1.S.1      0.018                 0.009
+V2     0.018     V2.S.1      0.018                 0.009
+V3     0.034     V3.S.1      0.018                 0.009
+V4     0.034     V4.S.1-2-3  0.033                 0.0165
+V5     0.034     V5.S.1-2-3  0.033                 0.0165
+V6     0.034     V6.S.1-2-3  0.045                 0.0225
+V7     0.046     V7.S.1-2-3  0.045                 0.0225
+V8     0.057     V8.S.1-2    0.057                 0.0285
+V9     0.057     V9.S.1-2    0.057                 0.0285
+=====  ========  ==========  ====================  ==============
+
+The LEF column is the minimum spacing of the ASAP7 technology LEF, which is
+the layer's SPACING, the smallest entry of the spacing table on M8 and M9, and
+the DEFAULT of the LEF58 spacing table on V3 to V6. The rule column names the
+minimum-spacing rule of the ASAP7 DRC runset for the layer. Where the two
+differ (V3 to V7) the runset's figure is used. Note that the runset asks for
+more between line ends, for example 40 nm tip to tip on M4 to M7 (M4.S.2 to
+M7.S.2), which this rule does not cover. The floorplan check
+(``make floorplan-check``) holds the final layout of each level to the rule.
+
 Hop budgets
 -----------
 

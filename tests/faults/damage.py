@@ -63,12 +63,10 @@ def move_pin(arguments):
 
 # DEF NOTCH
 # The notch's placement blockage is the one on the die's southeast corner.
-def move_notch_edge(arguments):
-    text = read(arguments.file)
-    units = def_units(text, arguments.file)
+def notch_blockage(text, path):
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.MULTILINE)
     if die is None:
-        raise DamageError(f"no rectangular die area in {arguments.file}")
+        raise DamageError(f"no rectangular die area in {path}")
     die_south, die_east = int(die.group(2)), int(die.group(3))
     corner = None
     blockages = re.finditer(r"^\s*- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.MULTILINE)
@@ -76,10 +74,75 @@ def move_notch_edge(arguments):
         if int(match.group(2)) == die_south and int(match.group(3)) == die_east:
             corner = match
     if corner is None:
-        raise DamageError(f"no placement blockage on the southeast corner of {arguments.file}")
+        raise DamageError(f"no placement blockage on the southeast corner of {path}")
+    return corner
+
+
+def move_notch_edge(arguments):
+    text = read(arguments.file)
+    units = def_units(text, arguments.file)
+    corner = notch_blockage(text, arguments.file)
     north = int(corner.group(4)) + round(arguments.north * units)
     print(f"fault: notch blockage north edge moved from {corner.group(4)} to {north}")
     replace(arguments.file, text[:corner.start(4)] + str(north) + text[corner.end(4):])
+
+
+# DEF WIRE
+# A straight segment of a regular net is slid along its own axis until its end point stands --gap short of the
+# notch's west-facing or north-facing edge. The segment is the one nearest that edge that still ends farther
+# away, of the named net if one is given, on a layer that holds no pins there (M2 runs across the west-facing
+# edge, M3 across the other).
+SEGMENT = re.compile(r"^(\s*(?:\+ ROUTED|NEW) (\S+) )\( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)(\s*;?\s*)$")
+
+
+def move_wire(arguments):
+    text = read(arguments.file)
+    units = def_units(text, arguments.file)
+    corner = notch_blockage(text, arguments.file)
+    west, south, east, north = (int(corner.group(index)) for index in range(1, 5))
+    layer = arguments.layer or {"west": "M2", "north": "M3"}[arguments.edge]
+    gap = round(arguments.gap * units)
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise DamageError(f"no NETS section in {arguments.file}")
+
+    best = None
+    net = None
+    offset = start + 1
+    for line in text[start + 1:end].splitlines(keepends=True):
+        header = re.match(r"^\s*- (\S+)", line)
+        if header:
+            net = header.group(1).replace("\\", "")
+        match = SEGMENT.match(line)
+        if match and match.group(2) == layer and (arguments.net is None or net == arguments.net):
+            x, y = int(match.group(3)), int(match.group(4))
+            if arguments.edge == "west" and match.group(6) == "*" and match.group(5) != "*":
+                reach = max(x, int(match.group(5)))
+                if south < y < north and reach < west - gap and (best is None or reach > best[0]):
+                    best = (reach, net, offset, match)
+            elif arguments.edge == "north" and match.group(5) == "*" and match.group(6) != "*":
+                reach = min(y, int(match.group(6)))
+                if west < x < east and reach > north + gap and (best is None or reach < best[0]):
+                    best = (reach, net, offset, match)
+        offset += len(line)
+    if best is None:
+        wanted = f"of net {arguments.net} " if arguments.net else ""
+        raise DamageError(f"no straight {layer} segment {wanted}facing the notch's {arguments.edge}-facing edge "
+                          f"in {arguments.file}")
+
+    reach, net, offset, match = best
+    x, y, far_x, far_y = match.group(3), match.group(4), match.group(5), match.group(6)
+    if arguments.edge == "west":
+        shift = west - gap - reach
+        x, far_x = str(int(x) + shift), str(int(far_x) + shift)
+    else:
+        shift = north + gap - reach
+        y, far_y = str(int(y) + shift), str(int(far_y) + shift)
+    moved = f"{match.group(1)}( {x} {y} ) ( {far_x} {far_y} ){match.group(7)}"
+    print(f"fault: {layer} segment of net {net} moved by {shift} units, now {moved.strip()}, "
+          f"its end {gap} units from the notch's {arguments.edge}-facing edge")
+    replace(arguments.file, text[:offset] + moved + text[offset + len(match.group(0)):])
 
 
 # SPEF LOAD
@@ -210,6 +273,14 @@ def main():
     command.add_argument("file", type=Path)
     command.add_argument("--north", type=float, required=True, help="um")
     command.set_defaults(run=move_notch_edge)
+
+    command = commands.add_parser("move-wire")
+    command.add_argument("file", type=Path)
+    command.add_argument("--edge", choices=("west", "north"), required=True, help="notch edge")
+    command.add_argument("--net")
+    command.add_argument("--layer", help="M2 for the west-facing edge and M3 for the north-facing one by default")
+    command.add_argument("--gap", type=float, default=0.012, help="um from the edge to the segment's end point")
+    command.set_defaults(run=move_wire)
 
     command = commands.add_parser("scale-load")
     command.add_argument("file", type=Path)

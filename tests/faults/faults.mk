@@ -17,6 +17,11 @@ hop-pin:
 notch-edge:
 	$(DAMAGE) move-notch-edge $(TOP_BUILD)/3_place.def --north 0.27
 
+# An M2 wire ends 0.012 um short of the notch's west-facing edge, so its end cap lies in the edge clearance band
+# without crossing the edge.
+clearance-band:
+	$(DAMAGE) move-wire $(FLOORPLAN_TOP_FINAL) --edge west --gap 0.012
+
 # SCAN SHIFT
 scan-link:
 	$(MAKE) $(FAULT_BUILD)/scan_shift/netlists/mxu.v $(FAULT_BUILD)/scan_shift/netlists/mxu_tile.v \
