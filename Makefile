@@ -4,6 +4,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
+include eco/eco1/eco1.mk
 include checks/checks.mk
 include checks/timing.mk
 include tools/equiv.mk
@@ -85,7 +86,13 @@ RELEASE_FLAGS ?=
 signoff-tile: tile-views tile-gds $(TOP_BUILD)/tile_feeds.toml
 	$(SIGNOFF) run signoff/mxu_tile.toml $(SIGNOFF_FLAGS)
 
-signoff-top: top-final
+# The top is signed off on the layout after the metal-only ECO. Its run before the ECO stays runnable and is
+# not part of make signoff.
+signoff-top: eco1
+	$(SIGNOFF) run signoff/mxu_eco1.toml $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-top-start
+signoff-top-start: top-final
 	$(SIGNOFF) run signoff/mxu.toml $(SIGNOFF_FLAGS)
 
 signoff: signoff-tile signoff-top floorplan-check scan-shift reset-xcheck tile-latency timing-checks
@@ -96,8 +103,8 @@ signoff: signoff-tile signoff-top floorplan-check scan-shift reset-xcheck tile-l
 release-tile: tile-views tile-gds $(TOP_BUILD)/tile_feeds.toml
 	$(SIGNOFF) run signoff/mxu_tile.toml --release $(RELEASE_FLAGS) --out build/signoff/release_tile
 
-release-top: top-final build/signoff/mxu_tile/report.json
-	$(SIGNOFF) run signoff/mxu.toml --release $(RELEASE_FLAGS) --out build/signoff/release_top
+release-top: eco1 build/signoff/mxu_tile/report.json
+	$(SIGNOFF) run signoff/mxu_eco1.toml --release $(RELEASE_FLAGS) --out build/signoff/release_top
 
 release: release-tile release-top
 
@@ -118,7 +125,7 @@ doc/mxu_tile.png: $(TILE_BUILD)/final.def flow/common/doc_picture.py
 	$(DOC_PICTURE) -rd def_file=$< -rd lef_files="$(ASAP7_LEFS)" -rd width=400 -rd out=$@ \
 	  > build/doc_picture_tile.log 2>&1 || { tail -n 20 build/doc_picture_tile.log; exit 1; }
 
-doc/mxu.png: $(TOP_BUILD)/final.def flow/common/doc_picture.py
+doc/mxu.png: $(SIGNED_TOP)/final.def flow/common/doc_picture.py
 	$(DOC_PICTURE) -rd def_file=$< -rd lef_files="$(ASAP7_LEFS) $(TILE_LEF)" -rd width=480 -rd out=$@ \
 	  > build/doc_picture_top.log 2>&1 || { tail -n 20 build/doc_picture_top.log; exit 1; }
 
@@ -127,7 +134,7 @@ doc/mxu_place.png: $(TOP_BUILD)/3_place.odb flow/common/doc_picture.py
 	  -rd out=$@ > build/doc_picture_place.log 2>&1 || { tail -n 20 build/doc_picture_place.log; exit 1; }
 
 # The top's supply feed points for the drop check, committed beside the sign-off configuration.
-signoff/mxu_bumps.toml: $(TOP_BUILD)/bumps.toml
+signoff/mxu_bumps.toml: $(SIGNED_TOP)/bumps.toml
 	cp $< $@
 
 # The tile's supply feed points, where the top's grid lands on it.

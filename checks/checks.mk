@@ -22,7 +22,7 @@ FLOORPLAN_TOP = $(CHECK_PYTHON) checks/floorplan_check.py --level top --def $(TO
 # prerequisites, so that the check never starts a layout run, here or in a fault's copy of the build, and a
 # missing one fails the check. The top's is the layout after the metal-only ECO.
 FLOORPLAN_TILE_FINAL ?= $(TILE_BUILD)/final.def
-FLOORPLAN_TOP_FINAL ?= build/mxu_eco1/final.def
+FLOORPLAN_TOP_FINAL ?= $(SIGNED_TOP)/final.def
 
 floorplan-check-tile: $(TILE_BUILD)/3_place.odb checks/floorplan_check.py
 	@mkdir -p $(CHECKS_BUILD)
@@ -49,7 +49,7 @@ floorplan-check: $(TILE_BUILD)/3_place.odb $(TOP_BUILD)/3_place.odb checks/floor
 # SCAN SHIFT
 # The netlists are written from the final layouts without fill and tap cells.
 SCAN_TILE_DEF ?= $(TILE_BUILD)/final.def
-SCAN_TOP_DEF ?= $(TOP_BUILD)/final.def
+SCAN_TOP_DEF ?= $(SIGNED_TOP)/final.def
 SCAN_NETLISTS = $(CHECKS_BUILD)/netlists
 
 $(SCAN_NETLISTS)/mxu_tile.v: $(SCAN_TILE_DEF) checks/write_netlist.tcl

@@ -6,7 +6,7 @@ endif
 # INPUTS
 # The netlists and parasitics are the ones that a whole sign-off run of each level extracts from its final layout.
 TIMING_BUILD ?= $(CHECKS_BUILD)/timing
-TIMING_TOP_RUN ?= build/signoff/mxu
+TIMING_TOP_RUN ?= $(SIGNED_TOP_RUN)
 TIMING_TILE_RUN ?= build/signoff/mxu_tile
 TIMING_TOP_NETLIST ?= $(TIMING_TOP_RUN)/layout/final.v
 TIMING_TILE_NETLIST ?= $(TIMING_TILE_RUN)/layout/final.v
@@ -14,7 +14,7 @@ TIMING_TOP_SPEF_SS ?= $(TIMING_TOP_RUN)/parasitics/SS.spef
 TIMING_TOP_SPEF_FF ?= $(TIMING_TOP_RUN)/parasitics/FF.spef
 TIMING_TILE_SPEF_SS ?= $(TIMING_TILE_RUN)/parasitics/SS.spef
 TIMING_TILE_SPEF_FF ?= $(TIMING_TILE_RUN)/parasitics/FF.spef
-TIMING_TOP_DEF ?= $(TOP_BUILD)/final.def
+TIMING_TOP_DEF ?= $(SIGNED_TOP)/final.def
 TIMING_LEF ?= $(ASAP7_LEFS) $(TILE_LEF)
 
 FLAT_INPUTS = --top-netlist $(TIMING_TOP_NETLIST) --tile-netlist $(TIMING_TILE_NETLIST) --sdc $(TOP_FUNC_SDC)

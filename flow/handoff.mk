@@ -7,7 +7,7 @@ endif
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_TILE_RUN ?= build/signoff/mxu_tile
-HANDOFF_TOP_RUN ?= build/signoff/mxu
+HANDOFF_TOP_RUN ?= $(SIGNED_TOP_RUN)
 HANDOFF_CORNERS = SS TT FF
 STA ?= sta
 HANDOFF_TILE = $(HANDOFF)/mxu_tile
@@ -54,18 +54,18 @@ handoff-manifest: $(HANDOFF)/manifest.csv
 # BLOCK PARASITICS
 # The routed block is extracted as the sign-off extracts it, with the tile as a macro, and again only when the
 # final DEF or the script changes in content. The tile's own parasitics come from its views.
-TOP_SPEF = $(TOP_BUILD)/views/mxu.spef
+TOP_SPEF = $(SIGNED_TOP)/views/mxu.spef
 TILE_SPEF = $(TILE_BUILD)/views/mxu_tile.spef
 
-$(TOP_BUILD)/stamps/views_extract: $(TOP_BUILD)/final.def flow/tile/extract.tcl FORCE
+$(SIGNED_TOP)/stamps/views_extract: $(SIGNED_TOP)/final.def flow/tile/extract.tcl FORCE
 	@flow/stamp.sh $@ $(filter-out FORCE,$^)
 
-$(TOP_SPEF): $(TOP_BUILD)/stamps/views_extract
+$(TOP_SPEF): $(SIGNED_TOP)/stamps/views_extract
 	@echo "parasitics: $@"
-	@mkdir -p $(@D) $(TOP_BUILD)/logs
-	@EXTRACT_LEF="$(ASAP7_LEFS) $(TILE_LEF)" EXTRACT_DEF=$(TOP_BUILD)/final.def EXTRACT_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	@mkdir -p $(@D) $(SIGNED_TOP)/logs
+	@EXTRACT_LEF="$(ASAP7_LEFS) $(TILE_LEF)" EXTRACT_DEF=$(SIGNED_TOP)/final.def EXTRACT_SPEF=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/tile/extract.tcl \
-	  > $(TOP_BUILD)/logs/views_spef.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/views_spef.log; rm -f $@; exit 1; }
+	  > $(SIGNED_TOP)/logs/views_spef.log 2>&1 || { tail -n 20 $(SIGNED_TOP)/logs/views_spef.log; rm -f $@; exit 1; }
 
 # TILE VIEWS
 # The tile's views are copied as they are whenever they differ, and never named as prerequisites, because
@@ -79,7 +79,7 @@ $(HANDOFF_TILE)/mxu_tile.gds: $(TILE_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_TOP)/mxu.gds: $(TOP_BUILD)/final.gds
+$(HANDOFF_TOP)/mxu.gds: $(SIGNED_TOP)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -87,7 +87,7 @@ $(HANDOFF_TOP)/mxu.gds: $(TOP_BUILD)/final.gds
 $(HANDOFF_TILE)/mxu_tile.lef: FORCE
 	@$(call handoff_copy,$(TILE_BUILD)/views/mxu_tile.lef,$@)
 
-$(HANDOFF_TOP)/mxu.lef: $(TOP_BUILD)/final.odb flow/handoff/abstract.tcl
+$(HANDOFF_TOP)/mxu.lef: $(SIGNED_TOP)/final.odb flow/handoff/abstract.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	@echo "abstract: $@"
 	@PNR_LEF="$(ASAP7_LEFS) $(TILE_LEF)" HANDOFF_DB=$< HANDOFF_LEF=$@ \
@@ -101,7 +101,7 @@ $(HANDOFF_TILE)/mxu_tile.v: $(TILE_BUILD)/6_final.odb flow/handoff/netlist.tcl
 	@HANDOFF_DB=$< HANDOFF_NETLIST=$@ $(PNR) flow/handoff/netlist.tcl > $(HANDOFF_WORK)/logs/mxu_tile_v.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/logs/mxu_tile_v.log; rm -f $@; exit 1; }
 
-$(HANDOFF_TOP)/mxu.v: $(TOP_BUILD)/final.odb flow/handoff/netlist.tcl
+$(HANDOFF_TOP)/mxu.v: $(SIGNED_TOP)/final.odb flow/handoff/netlist.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	@echo "netlist: $@"
 	@PNR_LEF="$(ASAP7_LEFS) $(TILE_LEF)" HANDOFF_DB=$< HANDOFF_NETLIST=$@ \
@@ -116,11 +116,11 @@ $(HANDOFF_TILE)/mxu_tile_$(1)_$(HANDOFF_LABEL_$(1)).lib: FORCE
 	@$$(call handoff_copy,$(TILE_BUILD)/views/mxu_tile_$(1).lib,$$@)
 
 # One session for each corner, since a session with several gives every model the slow clock-to-output.
-$(HANDOFF_TOP)/mxu_$(1)_$(HANDOFF_LABEL_$(1)).lib: $(TOP_BUILD)/final.odb $(TOP_SPEF) \
+$(HANDOFF_TOP)/mxu_$(1)_$(HANDOFF_LABEL_$(1)).lib: $(SIGNED_TOP)/final.odb $(TOP_SPEF) \
   $(TOP_FUNC_SDC) flow/handoff/views.tcl flow/common/read_corners.tcl $(VIEW_HOOKS)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
 	@echo "timing model: $$@"
-	@$(HANDOFF_TOP_ENV) PNR_CORNERS=$(1) HANDOFF_DB=$(TOP_BUILD)/final.odb HANDOFF_SDC=$(TOP_FUNC_SDC) \
+	@$(HANDOFF_TOP_ENV) PNR_CORNERS=$(1) HANDOFF_DB=$(SIGNED_TOP)/final.odb HANDOFF_SDC=$(TOP_FUNC_SDC) \
 	  HANDOFF_SPEF=$(TOP_SPEF) HANDOFF_CELL=mxu HANDOFF_LIBERTY=$$@ \
 	  $(PNR) flow/handoff/views.tcl > $(HANDOFF_WORK)/logs/mxu_$(1)_lib.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/logs/mxu_$(1)_lib.log; rm -f $$@; exit 1; }
@@ -151,11 +151,11 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_TI
 	$(PYTHON) flow/handoff/manifest.py --handoff $(HANDOFF) --out $@ \
 	  --run mxu_tile=$(HANDOFF_TILE_RUN)/report.json --run mxu=$(HANDOFF_TOP_RUN)/report.json \
 	  --source $(HANDOFF_TILE)/mxu_tile.gds=$(TILE_BUILD)/final.gds \
-	  --source $(HANDOFF_TOP)/mxu.gds=$(TOP_BUILD)/final.gds \
+	  --source $(HANDOFF_TOP)/mxu.gds=$(SIGNED_TOP)/final.gds \
 	  --source $(HANDOFF_TILE)/mxu_tile.lef=$(TILE_BUILD)/views/mxu_tile.lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),--source $(HANDOFF_TILE)/mxu_tile_$(corner)_$(HANDOFF_LABEL_$(corner)).lib=$(TILE_BUILD)/views/mxu_tile_$(corner).lib) \
 	  $(foreach level,mxu_tile mxu,$(foreach mode,func shift,--source $(HANDOFF)/$(level)/$(level)_$(mode).sdc=constraints/$(level)_$(mode).sdc)) \
-	  --signed $(TILE_BUILD)/final.def --signed $(TOP_BUILD)/final.def \
+	  --signed $(TILE_BUILD)/final.def --signed $(SIGNED_TOP)/final.def \
 	  $(foreach corner,$(HANDOFF_CORNERS),--extracted $(HANDOFF_TILE)/mxu_tile_$(corner).spef=$(HANDOFF_TILE_RUN)/parasitics/$(corner).spef \
 	    --extracted $(HANDOFF_TOP)/mxu_$(corner).spef=$(HANDOFF_TOP_RUN)/parasitics/$(corner).spef)
 

@@ -60,14 +60,14 @@ built = "build/mxu/bumps.toml"
 [[fault]]
 name = "notch_edge"
 build = "make -f tests/faults/faults.mk notch-edge"
-command = "make floorplan-check CHECKS_BUILD=build/faults/floorplan -o build/mxu_tile/3_place.odb -o build/mxu/3_place.odb"
+command = "make floorplan-check-placed CHECKS_BUILD=build/faults/floorplan -o build/mxu_tile/3_place.odb -o build/mxu/3_place.odb"
 says = "instances inside the notch"
 needs = ["build/mxu_tile/3_place.def", "build/mxu/3_place.def", "build/mxu_tile/views/mxu_tile.lef"]
 
 [[fault]]
 name = "scan_link"
-build = "make -f tests/faults/faults.mk scan-link"
-command = "make scan-shift CHECKS_BUILD=build/faults/scan_shift -o build/mxu_tile/final.def -o build/mxu/final.def -o build/mxu_tile/views/mxu_tile.lef"
+build = "make -f tests/faults/faults.mk scan-link SIGNED_TOP=build/mxu"
+command = "make scan-shift SIGNED_TOP=build/mxu CHECKS_BUILD=build/faults/scan_shift -o build/mxu_tile/final.def -o build/mxu/final.def -o build/mxu_tile/views/mxu_tile.lef"
 says = "does not shift the pattern"
 needs = ["build/mxu_tile/final.def", "build/mxu/final.def", "build/mxu_tile/views/mxu_tile.lef"]
 release = true
@@ -80,24 +80,24 @@ says = "ring outputs unknown or not 0"
 
 [[fault]]
 name = "tile_clock_load"
-build = "make -f tests/faults/faults.mk tile-clock-load"
-command = "make -f tests/faults/faults.mk check-tile-instances"
+build = "make -f tests/faults/faults.mk tile-clock-load SIGNED_TOP=build/mxu"
+command = "make -f tests/faults/faults.mk check-tile-instances SIGNED_TOP=build/mxu"
 says = "is outside 220 to 300 ps"
 needs = ["build/mxu/final.def", "build/mxu_tile/views/mxu_tile.v", "build/mxu_tile/views/mxu_tile.spef"]
 release = true
 
 [[fault]]
 name = "block_clock_load"
-build = "make -f tests/faults/faults.mk block-clock-load"
-command = "make -f tests/faults/faults.mk check-block-clock"
+build = "make -f tests/faults/faults.mk block-clock-load SIGNED_TOP=build/mxu"
+command = "make -f tests/faults/faults.mk check-block-clock SIGNED_TOP=build/mxu"
 says = "FAULT skew"
 needs = ["build/mxu/final.def", "build/mxu_tile/views/mxu_tile.v", "build/mxu_tile/views/mxu_tile.spef"]
 release = true
 
 [[fault]]
 name = "tile_arc"
-build = "make -f tests/faults/faults.mk tile-arc"
-command = "make -f tests/faults/faults.mk check-flat-timing"
+build = "make -f tests/faults/faults.mk tile-arc SIGNED_TOP=build/mxu"
+command = "make -f tests/faults/faults.mk check-flat-timing SIGNED_TOP=build/mxu"
 says = "differs by"
 needs = ["build/mxu/final.def", "build/mxu_tile/views/mxu_tile.v", "build/mxu_tile/views/mxu_tile.spef", "build/mxu_tile/views/mxu_tile_SS.lib", "build/mxu_tile/views/mxu_tile_FF.lib"]
 release = true

@@ -5,9 +5,9 @@ DAMAGE = $(PYTHON) tests/faults/damage.py
 
 # A fault runs in a copy of the build whose file dates need not follow the flow's order, so no layout file
 # may be remade on the way to a damaged one.
-KEEP_LAYOUT = -o $(TILE_BUILD)/final.def -o $(TOP_BUILD)/final.def -o $(TILE_LEF)
+KEEP_LAYOUT = -o $(TILE_BUILD)/final.def -o $(SIGNED_TOP)/final.def -o $(TILE_LEF)
 
-.PHONY: hop-pin notch-edge scan-link tile-clock-threshold tile-clock-load block-clock-load tile-arc
+.PHONY: hop-pin notch-edge clearance-band scan-link tile-clock-threshold tile-clock-load block-clock-load tile-arc
 
 # FLOORPLAN
 # Two tracks, since an output one track from its input is still within the rule.
@@ -59,14 +59,14 @@ check-flat-timing check-tile-instances check-block-clock: check-%: timing-inputs
 
 $(FAULT_RUNS)/mxu/layout/final.v:
 	@mkdir -p $(@D)
-	NETLIST_LEF="$(ASAP7_LEFS) $(TILE_LEF)" NETLIST_DEF=$(TOP_BUILD)/final.def NETLIST=$@ \
+	NETLIST_LEF="$(ASAP7_LEFS) $(TILE_LEF)" NETLIST_DEF=$(SIGNED_TOP)/final.def NETLIST=$@ \
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit checks/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
 
 # The rules file holds one model, so both corners get the same parasitics.
 $(FAULT_RUNS)/mxu/parasitics/SS.spef:
 	@mkdir -p $(@D)
-	EXTRACT_LEF="$(ASAP7_LEFS) $(TILE_LEF)" EXTRACT_DEF=$(TOP_BUILD)/final.def EXTRACT_SPEF=$@ \
+	EXTRACT_LEF="$(ASAP7_LEFS) $(TILE_LEF)" EXTRACT_DEF=$(SIGNED_TOP)/final.def EXTRACT_SPEF=$@ \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit flow/tile/extract.tcl \
 	  > $(@D)/extract.log 2>&1 || { tail -n 20 $(@D)/extract.log; exit 1; }
 
