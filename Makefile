@@ -16,7 +16,7 @@ CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: all model-test cases sim sim-depth4 bench mutants early ci signoff signoff-tile signoff-top clean
 
-all: tile-views top-final
+all: tile-views top-final eco1
 
 # MODEL
 model-test:

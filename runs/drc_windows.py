@@ -50,3 +50,17 @@ for folder in sys.argv[6:]:
 print(f"{level}: {len(seen)} of {columns * rows} windows checked at least once in {len(sys.argv) - 6} draws")
 missing = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in seen]
 print(f"not checked: {missing}")
+
+# NOTCH EDGES
+# The top's windows that hold a stretch of the notch's west-facing edge (x = 317.52 um, y up to 131.76 um) or of
+# its north-facing edge (y = 131.76 um, x from 317.52 um).
+if level == "top":
+    column_width = width / columns
+    row_height = height / rows
+    edge_column = int(317.52 // column_width)
+    edge_row = int(131.76 // row_height)
+    edge = sorted({(edge_column, row) for row in range(edge_row + 1)}
+                  | {(column, edge_row) for column in range(edge_column, columns)})
+    checked = [window for window in edge if window in seen]
+    print(f"notch edges: {len(checked)} of {len(edge)} windows checked: {checked}")
+    print(f"notch edges not checked: {[window for window in edge if window not in seen]}")

@@ -16,6 +16,23 @@ mxu,setup_slack_ns,0.054715
 mxu,synth_cells,13884
 mxu,timed_endpoints,33384
 mxu,wire_length_um,333938
+mxu_eco1,bench_dot_depth,2
+mxu_eco1,bench_drain_cycles,55
+mxu_eco1,bench_macs_per_cycle,128
+mxu_eco1,cell_area_um2,3606.36
+mxu_eco1,core_area_um2,236361
+mxu_eco1,die_area_um2,238487
+mxu_eco1,excepted_endpoints,32
+mxu_eco1,exceptions,13
+mxu_eco1,hold_slack_ns,0.01141
+mxu_eco1,macs_per_cycle_per_depth,64
+mxu_eco1,max_delays_ns,0.8889
+mxu_eco1,period_ns,0.8889
+mxu_eco1,power_mw,201.203
+mxu_eco1,setup_slack_ns,0.054715
+mxu_eco1,synth_cells,13884
+mxu_eco1,timed_endpoints,33384
+mxu_eco1,wire_length_um,333946
 mxu_tile,bench_dot_depth,2
 mxu_tile,bench_drain_cycles,55
 mxu_tile,bench_macs_per_cycle,128

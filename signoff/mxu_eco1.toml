@@ -39,6 +39,12 @@ max = 0
 figure = "nets_rerouted"
 max = 74
 
+# TILE POWER
+# Each tile instance counts the power of the tile's own whole run (mxu_tile in runs/signoff.csv), written here so
+# that the block's power and drop do not depend on that run's folder being present in the build.
+[power]
+macro_mw.mxu_tile = 11.6256
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mxu_func.sdc"]
