@@ -39,6 +39,9 @@ run  level, depth             stage    WNS               TNS    hold       overf
 29   top seed 2, tile 10-17   drc      n/a               n/a    n/a        n/a       0    n/a         ``12-test-mode-ci.rst``
 30   tile, test mode bench    signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``12-test-mode-ci.rst``
 31   top, test mode bench     signoff  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``12-test-mode-ci.rst``
+32   top, release 1.0 layout  check    n/a               n/a    n/a        n/a       n/a  n/a         ``13-edge-clearance-eco.rst``
+33   top, edge clearance ECO  eco      n/a               n/a    n/a        n/a       0    3606        ``13-edge-clearance-eco.rst``
+34   top ECO, working build   signoff  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``13-edge-clearance-eco.rst``
 ===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
 
 Run 14 failed in its faults check (the tile's hop pin fault needed the top's
@@ -49,7 +52,11 @@ memory after 66 of its 491 windows and gave no verdict; run 26 is the same
 draw run alone afterwards. Runs 27 to 31 judge the files of the release
 build again, on the bench of commit ``47a5409`` (reset in test mode), and
 run 29 holds nine more DRC draws. Runs 30 and 31, the whole runs of commit
-``f0a47fb``, end in ``SIGNOFF PASS``.
+``f0a47fb``, end in ``SIGNOFF PASS``. Run 32 is the floorplan check with the edge
+clearance rule on release 1.0's top, which fails with 4,638 shapes. Run 33
+is the metal-only ECO, and run 34 the partial sign-off runs of its layout in
+the working build (frozen, goals, faults and 25 more checks; power and drop
+need the tile's whole run).
 
 (e): synthesis's own estimate with ideal clocks. (s): figure from a sign-off run on the routed layout, partial (slack,
 electrical, clocks, placement, routing) or whole. The top's area is its own
