@@ -20,7 +20,8 @@ SIM_RUN = $(SIM_TOOL) sim --threads 3 --build-threads 3
 EQUIV = $(EQUIV_TOOL)
 
 # VERSION CHECK
-# The file is rewritten only when a version changes, so stages that list it rerun after a tool update.
+# The file is rewritten only when a version changes, so stages that list it rerun after a tool update. Each make
+# writes its own temporary file, since a release run and a whole run may start side by side in one build.
 TOOL_VERSIONS = build/tools/versions.txt
 
 $(TOOL_VERSIONS): FORCE
@@ -31,8 +32,8 @@ $(TOOL_VERSIONS): FORCE
 	  found=$$($$1 --version 2>&1 | head -n 1); \
 	  case "$$found" in "$$1 $$2 "*|"$$1 $$2") echo "$$found";; \
 	    *) echo "$$1: found '$$found', expected version $$2" >&2; exit 1;; esac; \
-	done > $@.new
-	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+	done > $@.new.$$$$; \
+	cmp -s $@.new.$$$$ $@ && rm -f $@.new.$$$$ || mv -f $@.new.$$$$ $@
 
 .PHONY: tools-check FORCE
 tools-check: $(TOOL_VERSIONS)
