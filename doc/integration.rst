@@ -30,18 +30,26 @@ signal and clock routing        M2 to M7 (clock M4 to M7)                     B
 supply                          M1 to M9, M8 and M9 carry power only          B
 ==============================  ============================================  ==========
 
-The notch is blocked for placement and for routing on every metal layer, with
-the obstructions 0.096 um back from its two inner edges. A scan of the final
-DEF of run B finds no cell in the notch and no wire or supply shape inside the
-obstructions. The 0.096 um band is not empty, though. M2 and M3 signal wires
-reach up to 0.054 um past the west-facing edge, and past the north-facing edge
-a few signal wires reach up to 0.054 um, the ends of five M5 VSS straps
-0.023 um and the row's M1 and M2 VSS rail 0.009 um (run B). The signal wires
-in the band belong to twelve nets of the top's own logic, two of them D
-outputs (a scan of the same DEF with each layer's default wire width). The
-abstract shows the whole notch free, so the bank must be kept 0.096 um clear
-of both inner edges to avoid these shapes. Its C and D wires end on the pins
-described below.
+The notch is blocked for placement and for routing on every metal layer. The
+layout keeps the edge clearance rule of the specification (Floorplan, Edge
+clearance): every cell lies inside the L, and every wire, via and supply
+shape that the flow draws stays at least half its layer's minimum spacing
+back from each edge of the L, the notch's two inner edges included. That is
+0.009 um on M1 to M3, V1 to V3, 0.012 um on M4 and M5 and up to 0.0285 um on
+the upper cuts. Pin shapes are the only exception. The floorplan check of the
+final DEF of run C finds no shape inside that clearance, so a bank that keeps
+the same half spacing from its own edge can abut the notch. The routing
+obstructions reach the inner edges, with a pocket in front of each C and D
+pin, and the abstract shows the whole notch free.
+
+The standard cells' own shapes are not drawn by the flow, and two rows of
+them meet the inner edges. The rows of the south strip end on the
+west-facing edge, so the M1 supply rails inside their end cells reach that
+edge. The first row of the C band stands on the north-facing edge, so its
+cells' M1 VSS rails, 0.018 um wide and centred on the row boundary, reach
+0.009 um across it between x = 317.52 and 423.576 um. A bank abutted to the
+notch must therefore keep its M1 0.018 um back from the west-facing edge and
+0.027 um back from the north-facing edge. No other layer is affected.
 
 The block must be placed in R0. Its pins and straps follow ASAP7's preferred
 directions (M4 and M8 horizontal, M5 and M9 vertical), so a rotated block
@@ -506,17 +514,19 @@ What the sign-off runs checked on these views:
 What was not checked:
 
 * DRC is sampled. At the block the deck ran on 491 of the 2,451 windows of
-  10 um (run B) and on two more draws of 491 (run D2), which a script
-  locates together in 982 distinct windows. At the tile it ran on eighteen
-  draws of 36 (runs T, D and D2), which together cover 80 of the 81
-  windows, all but the centre one. The other windows have not been checked.
-  Markers in rules that stock blocks break too (519,284 in 16 rules at the
-  block in run B, 16,682 in 8 rules at the tile in run T) are not judged.
+  10 um (runs B and RB, one draw), which a script locates in 471 distinct
+  windows, 12 of them among the 24 windows along the notch's two inner
+  edges. Two more draws of 491 ran on the block before the ECO (run D). At
+  the tile it ran on thirty draws of 36 (runs T and D), which together
+  cover 80 of the 81 windows, all but the centre one. The other windows
+  have not been checked. Markers in rules that stock blocks break too
+  (markers of the same rules at the block in run B, 16,682 in 8 rules at the tile in run T)
+  are not judged.
 * ASAP7 has no LVS deck. The sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device, and inside the block the tiles were
   traced to their pins only.
 * One set of RC rules serves every corner, so the SS, TT and FF SPEF files
-  hold the same parasitics (47.4 pF of wire in the block's own nets in run
+  hold the same parasitics (47.5 pF of wire in the block's own nets in run
   B, 22.11 pF in the tile in run T).
 * The block's models were compared with the routed block at SS and FF only,
   on 4,588 port figures a corner, all within 1.6 ps (run H). Neither level's
@@ -546,54 +556,53 @@ Runs
      - result
    * - T
      - whole sign-off run of ``mxu_tile`` in the release build
-     - b3dc101
-     - ``SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, record``
+     - c12e1b1
+     - ``SIGNOFF PASS mxu_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, record``
    * - RT
      - release run of ``mxu_tile`` (``make release-tile``) in the same build
-     - b3dc101
-     - ``SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, macros, antenna, levels``
+     - c12e1b1
+     - ``SIGNOFF PASS mxu_tile: 29 passed; not applicable: lock, frozen, macros, antenna, levels``
    * - B
-     - whole sign-off run of ``mxu`` on the views of T in the release build,
-       and its final DEF
-     - b3dc101
-     - ``SIGNOFF PASS mxu: 31 passed; not applicable: frozen, antenna, record``
+     - whole sign-off run of ``mxu_eco1``, the block after the edge
+       clearance ECO, on the views of T in the release build, and its final
+       DEF
+     - c12e1b1
+     - running when these notes were written; partial runs on the same files in the working build passed every check that they ran
    * - RB
-     - release run of ``mxu`` (``make release-top``) in the same build
-     - b3dc101
-     - ``SIGNOFF PASS mxu: 32 passed; not applicable: frozen, antenna``
+     - release run of ``mxu_eco1`` (``make release-top``) in the same build
+     - c12e1b1
+     - running when these notes were written
    * - C
-     - the project's own checks on the netlists and parasitics of B and T, as
-       ``make signoff`` runs them after the sign-off runs (floorplan, scan
-       shift, reset X, tile latency, flat timing, tile instances, block clock
-       at SS and FF)
-     - b3dc101
-     - every check passes
+     - the project's own checks on the final DEFs, netlists and parasitics
+       of B and T, as ``make signoff`` runs them after the sign-off runs
+       (floorplan with the edge clearance rule, scan shift, reset X, tile
+       latency, flat timing, tile instances, block clock at SS and FF)
+     - c12e1b1
+     - every check passes, on the netlists and parasitics of the first whole run of ``mxu_eco1``, which was killed for memory after writing them
    * - H
      - ``make handoff`` on the release build: the views, the hand-off check
        and the manifest
-     - b3dc101
-     - ``handoff check: PASS (0 faults, 174 s)``
+     - c12e1b1
+     - not yet made; the hand-off check passed on views of the same layout in the working build
    * - D
-     - the sign-off's DRC check alone on nine more draws of windows of the
-       tile (seeds 1 to 9), run in the working build on a tile GDS and DEF
-       with the same SHA-256 as those of T
-     - before 2d56bab
-     - every draw passes with no judged marker
-   * - D2
-     - the DRC check alone on more draws of windows, of the block (seeds 1 and
-       2) and of the tile (seeds 10 to 17), on the GDS of B and T
-     - d4e0ca7 to f0a47fb
+     - the sign-off's DRC check alone on more draws of windows of the tile
+       (seeds 1 to 23 and 33 to 38) and of the block before the ECO (seeds
+       1 and 2), on tile and block GDS files with the SHA-256 of release
+       1.0's
+     - b3dc101 to c12e1b1
      - every draw passes with no judged marker
    * - F
      - the function checks of both levels (lock, design, bench, coverage,
-       gatesim, mutants) on the bench with the reset in test mode, on the
-       RTL and netlists of T and B
+       gatesim, mutants) on the bench with the reset in test mode
      - 47a5409
      - ``SIGNOFF PARTIAL``, all six checks pass at each level
 
-T, RT, B, RB, C and H are runs of the release build of commit ``b3dc101``,
-made from an empty build folder. D2 and F judge the same files in the working
-build. Both levels' final DEF and GDS files and the
-tile's views in that build are byte for byte those of the earlier release
-build of commit ``2d56bab``, and only the block's Liberty models differ, in
-how the inputs of a gate that carry one signal are timed (Views).
+T, RT, B, RB, C and H are runs of the release build of commit ``c12e1b1``
+(release 1.1), made from an empty build folder. The tile's final DEF and
+GDS and its views in that build are byte for byte those of release 1.0's
+build of ``b3dc101``. The block's final layout is release 1.0's after the
+ECO, and the ECO's ``final.def`` and ``final.gds`` (SHA-256 ``03ea8036`` and
+``dc0c33f1``) equal those of the working build in which the ECO was tried.
+Two of the tile's runs found no locked limits beside the clone, so their
+lock check did not apply, and a run of that check alone in the same clone
+passed.

@@ -159,6 +159,31 @@ cells added, removed, resized, moved    n/a                   0, 0, 0, 0
 nets rerouted                           n/a                   52 (50 signal, 2 supply)
 ======================================  ====================  ====================
 
+DRC draws
+---------
+
+``runs/drc_windows.py`` now also lists the windows along the notch's two
+inner edges: column 32 from row 0 to 13 and row 13 from column 32 to 42 of
+the top's 43 x 57 windows of about 10 um, 24 in all. The release draw of the
+ECO's layout (the default seed, in runs B and RB of the integration notes)
+lies in 471 distinct windows and checks 12 of the 24 (read from the window
+files of the release run while its deck was still running)::
+
+    notch edges: 12 of 24 windows checked: [(32, 0), (32, 1), (32, 2), (32, 3), (32, 5), (32, 7), (32, 9), (32, 13), (35, 13), (38, 13), (40, 13), (42, 13)]
+    notch edges not checked: [(32, 4), (32, 6), (32, 8), (32, 10), (32, 11), (32, 12), (33, 13), (34, 13), (36, 13), (37, 13), (39, 13), (41, 13)]
+
+That is half, not fewer, so no further draw of the top was needed. A draw
+with seed 3, started earlier on the working build's GDS (the same file), was
+stopped by our memory guard while the tile's release runs ran, and gave no
+verdict.
+
+The tile's centre window (4, 4) had been in none of eighteen draws. Twelve
+more draws of the tile (seeds 18 to 23 and 33 to 38, ``--only drc``, each in
+its own folder at ``-j 2``) passed with no judged marker, and none of them
+took (4, 4) either, so it remains unchecked after thirty draws. The other
+eighteen of the thirty planned draws were stopped, because the block's two
+sign-off runs needed the memory.
+
 Release build
 -------------
 
@@ -167,3 +192,25 @@ with an empty build folder, as for release 1.0: ``make -k signoff`` with
 ``SIGNOFF_FLAGS="-j 7 --record"``, the release runs of both levels beside it
 and ``make handoff`` at the end. ``make ci`` passed beside it on a clean
 clone of the same commit with an empty home folder, in 1,285 s.
+
+Two things went wrong on the way, and neither is a fault of the design:
+
+* The top's release run, started beside the whole run, stopped at once
+  (``mv: cannot stat 'build/tools/versions.txt.new'``), since both makes
+  wrote the same temporary file of the version check. It was started again
+  at 17:11. Commit ``f563156`` gives each make its own temporary file.
+* At 17:30 the kernel killed the whole run of ``mxu_eco1`` for memory
+  (``Out of memory: Killed process ... (python3) ... anon-rss:26084124kB``),
+  after 15 of its checks had passed (frozen among them). The sign-off's
+  main process grows to about 26 GB on the top with a ``[frozen]`` table,
+  and two such runs do not fit in 47 GB. We added 40 GB of swap and started
+  the top's whole run again at 17:40 with ``make signoff-top
+  SIGNOFF_FLAGS="-j 8 --record"``, beside the release run. The tile's whole
+  run (``SIGNOFF PASS mxu_tile: 28 passed``) and the tile's release run
+  (``SIGNOFF PASS mxu_tile: 29 passed``) had ended before. The own checks
+  ran at the end of the first ``make signoff`` on the killed run's folder,
+  so they are run again once the new whole run has ended.
+
+The tile's lock check was not applicable in both tile runs, because the
+clone stood in a folder where the sign-off found no locked limits to compare
+with. They were linked in before the top's runs, which compare the lock.
