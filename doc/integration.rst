@@ -520,7 +520,7 @@ What was not checked:
   the tile it ran on thirty draws of 36 (runs T and D), which together
   cover 80 of the 81 windows, all but the centre one. The other windows
   have not been checked. Markers in rules that stock blocks break too
-  (markers of the same rules at the block in run B, 16,682 in 8 rules at the tile in run T)
+  (519,278 in 16 rules at the block in run B, 16,682 in 8 rules at the tile in run T)
   are not judged.
 * ASAP7 has no LVS deck. The sign-off traced the metal and vias of the GDS to
   the cells' pins and extracted no device, and inside the block the tiles were
@@ -567,23 +567,23 @@ Runs
        clearance ECO, on the views of T in the release build, and its final
        DEF
      - c12e1b1
-     - running when these notes were written; partial runs on the same files in the working build passed every check that they ran
+     - ``SIGNOFF PASS mxu_eco1: 32 passed; not applicable: antenna, record``
    * - RB
      - release run of ``mxu_eco1`` (``make release-top``) in the same build
      - c12e1b1
-     - running when these notes were written
+     - ``SIGNOFF PASS mxu_eco1: 33 passed; not applicable: antenna``
    * - C
      - the project's own checks on the final DEFs, netlists and parasitics
        of B and T, as ``make signoff`` runs them after the sign-off runs
        (floorplan with the edge clearance rule, scan shift, reset X, tile
        latency, flat timing, tile instances, block clock at SS and FF)
      - c12e1b1
-     - every check passes, on the netlists and parasitics of the first whole run of ``mxu_eco1``, which was killed for memory after writing them
+     - every check passes
    * - H
      - ``make handoff`` on the release build: the views, the hand-off check
        and the manifest
      - c12e1b1
-     - not yet made; the hand-off check passed on views of the same layout in the working build
+     - ``handoff check: PASS (0 faults, 171 s)``
    * - D
      - the sign-off's DRC check alone on more draws of windows of the tile
        (seeds 1 to 23 and 33 to 38) and of the block before the ECO (seeds

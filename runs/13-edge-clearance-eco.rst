@@ -166,8 +166,8 @@ DRC draws
 inner edges: column 32 from row 0 to 13 and row 13 from column 32 to 42 of
 the top's 43 x 57 windows of about 10 um, 24 in all. The release draw of the
 ECO's layout (the default seed, in runs B and RB of the integration notes)
-lies in 471 distinct windows and checks 12 of the 24 (read from the window
-files of the release run while its deck was still running)::
+lies in 471 distinct windows and checks 12 of the 24, the same in the whole
+run and the release run::
 
     notch edges: 12 of 24 windows checked: [(32, 0), (32, 1), (32, 2), (32, 3), (32, 5), (32, 7), (32, 9), (32, 13), (35, 13), (38, 13), (40, 13), (42, 13)]
     notch edges not checked: [(32, 4), (32, 6), (32, 8), (32, 10), (32, 11), (32, 12), (33, 13), (34, 13), (36, 13), (37, 13), (39, 13), (41, 13)]
@@ -214,3 +214,29 @@ Two things went wrong on the way, and neither is a fault of the design:
 The tile's lock check was not applicable in both tile runs, because the
 clone stood in a folder where the sign-off found no locked limits to compare
 with. They were linked in before the top's runs, which compare the lock.
+
+Results
+-------
+
+============================================  ==========================================
+run                                           result
+============================================  ==========================================
+``mxu_tile`` whole run (``-j 7 --record``)    ``SIGNOFF PASS mxu_tile: 28 passed``
+``mxu_tile`` release run (``-j 7``)           ``SIGNOFF PASS mxu_tile: 29 passed``
+``mxu_eco1`` whole run (``-j 8 --record``)    ``SIGNOFF PASS mxu_eco1: 32 passed; not applicable: antenna, record``
+``mxu_eco1`` release run (``-j 7``)           ``SIGNOFF PASS mxu_eco1: 33 passed; not applicable: antenna``
+own checks, after the second whole run        every check passes
+``make handoff``                              ``handoff check: PASS (0 faults, 171 s)``, 22 files
+``make ci``, clean clone, empty home folder   passed in 1,285 s
+============================================  ==========================================
+
+The block's figures equal those of the working build and, but for the wire
+length, release 1.0's: setup +54.7 ps at SS, hold +11.4 ps at FF, 201.2 mW,
+and the own checks' flat timing (+2.3 ps worst of 9,520 paths), block clock
+(524.7 ps insertion and 29.0 ps skew at SS, 336.4 ps and 47.0 ps at FF) and
+slack inside the tiles (+28.9 ps setup, +9.4 ps hold). The static drop is 1.27% on VDD and 1.33% on VSS, as in release 1.0. The
+``--record`` runs wrote ``runs/signoff.csv`` with the same figures as the working build's partial runs had recorded.
+
+Times, from the build's time log: the tile's runs 16:10 to 16:46, the
+block's release run 17:11 to 20:15, its second whole run 17:40 to
+20:28, ``make handoff`` 20:31.

@@ -42,6 +42,11 @@ run  level, depth             stage    WNS               TNS    hold       overf
 32   top, release 1.0 layout  check    n/a               n/a    n/a        n/a       n/a  n/a         ``13-edge-clearance-eco.rst``
 33   top, edge clearance ECO  eco      n/a               n/a    n/a        n/a       0    3606        ``13-edge-clearance-eco.rst``
 34   top ECO, working build   signoff  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``13-edge-clearance-eco.rst``
+35   tile, release 1.1 build  signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``13-edge-clearance-eco.rst``
+36   tile, release 1.1 build  release  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``13-edge-clearance-eco.rst``
+37   top ECO, release 1.1     signoff  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``13-edge-clearance-eco.rst``
+38   top ECO, release 1.1     release  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``13-edge-clearance-eco.rst``
+39   tile seeds 18-23, 33-38  drc      n/a               n/a    n/a        n/a       0    n/a         ``13-edge-clearance-eco.rst``
 ===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
 
 Run 14 failed in its faults check (the tile's hop pin fault needed the top's
@@ -56,7 +61,8 @@ run 29 holds nine more DRC draws. Runs 30 and 31, the whole runs of commit
 clearance rule on release 1.0's top, which fails with 4,638 shapes. Run 33
 is the metal-only ECO, and run 34 the partial sign-off runs of its layout in
 the working build (frozen, goals, faults and 25 more checks; power and drop
-need the tile's whole run).
+need the tile's whole run). Runs 35 to 38 are the build of release 1.1 and
+end in ``SIGNOFF PASS``, and run 39 holds twelve more DRC draws of the tile.
 
 (e): synthesis's own estimate with ideal clocks. (s): figure from a sign-off run on the routed layout, partial (slack,
 electrical, clocks, placement, routing) or whole. The top's area is its own
