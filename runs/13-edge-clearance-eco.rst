@@ -225,7 +225,7 @@ run                                           result
 ``mxu_tile`` release run (``-j 7``)           ``SIGNOFF PASS mxu_tile: 29 passed``
 ``mxu_eco1`` whole run (``-j 8 --record``)    ``SIGNOFF PASS mxu_eco1: 32 passed; not applicable: antenna, record``
 ``mxu_eco1`` release run (``-j 7``)           ``SIGNOFF PASS mxu_eco1: 33 passed; not applicable: antenna``
-own checks, after the second whole run        every check passes
+own checks, second whole run's netlists      every check passes
 ``make handoff``                              ``handoff check: PASS (0 faults, 171 s)``, 22 files
 ``make ci``, clean clone, empty home folder   passed in 1,285 s
 ============================================  ==========================================
@@ -234,8 +234,10 @@ The block's figures equal those of the working build and, but for the wire
 length, release 1.0's: setup +54.7 ps at SS, hold +11.4 ps at FF, 201.2 mW,
 and the own checks' flat timing (+2.3 ps worst of 9,520 paths), block clock
 (524.7 ps insertion and 29.0 ps skew at SS, 336.4 ps and 47.0 ps at FF) and
-slack inside the tiles (+28.9 ps setup, +9.4 ps hold). The static drop is 1.27% on VDD and 1.33% on VSS, as in release 1.0. The
-``--record`` runs wrote ``runs/signoff.csv`` with the same figures as the working build's partial runs had recorded.
+slack inside the tiles (+28.9 ps setup, +9.4 ps hold). The static drop is
+1.27% on VDD and 1.33% on VSS, as in release 1.0. The ``--record`` runs
+wrote ``runs/signoff.csv`` with the figures that the working build's partial
+runs had recorded, so the clone's tree stayed clean.
 
 Times, from the build's time log: the tile's runs 16:10 to 16:46, the
 block's release run 17:11 to 20:15, its second whole run 17:40 to
