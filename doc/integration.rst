@@ -194,8 +194,12 @@ Resets
 
 Each reset is asynchronous at its pin, active low, and released through a
 two-flop synchronizer in its own domain. A reset of one domain does not stop
-the other. Edges count from the release as the Durgapurite-MXU interface,
-section Resets, defines them.
+the other. ``ring_clk`` must run while ``ring_rst_n`` is low, with at least
+two rising edges before ``rst_n`` rises. The ring node's registers reset
+synchronously, so without those edges the core can load a power-up value of
+the ring's held word as its configuration, and nothing shows it. Edges count
+from the release as the Durgapurite-MXU interface, section Resets, defines
+them.
 
 ==============  ============  ========================  ===============================  =========================================
 reset           domain        released between          first transfer taken             outputs while and after

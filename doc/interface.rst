@@ -3,9 +3,11 @@ Durgapurite-MXU interface
 
 This note gives what is seen at the ports and registers of ``mxu``. Every
 number that a testbench needs is here. Times count in cycles of ``clk`` unless
-they name ``ring_clk``. The block is built with ``DOT_DEPTH`` = 2, and the
-figures for the depth-4 build, which is kept as a variant of the package, are
-given beside them.
+they name ``ring_clk``. Cycle X ends at rising edge X: an input in cycle X is
+the value sampled at edge X, and an output in cycle X is the value that a
+register samples at edge X. The same holds for ``ring_clk``. The block is
+built with ``DOT_DEPTH`` = 2, and the figures for the depth-4 build, which is
+kept as a variant of the package, are given beside them.
 
 Ports
 -----
@@ -182,8 +184,12 @@ depth       lead L
 4           18 to 28
 ==========  ===========
 
-A C beat outside its bounds is still taken, and the element that reads it too
-early or too late uses the previous value of its staging register.
+A C beat outside its bounds is still taken and lands all the same. Element
+(r, c) uses the last C beat of its pass and row taken no later than
+``T + 2p + 2r - 3 + c`` (``T + p + 2r - 4 + c`` at depth 4), so a beat that
+is late leaves the elements that read before it with the previous value, and
+a beat that is early replaces the value that elements of the previous product
+have still to read.
 
 D
 ~
@@ -206,7 +212,9 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. A
-reset of either domain alone does not stop the other.
+reset of either domain alone does not stop the other. ``ring_clk`` must run
+while ``ring_rst_n`` is low, with at least two rising edges before ``rst_n``
+rises.
 
 Core reset
 ~~~~~~~~~~
@@ -233,6 +241,9 @@ the reset:
   value, and the same one for all of its beats. Which of the two it gets is
   free, because it depends on the length of the reset and on the phase of
   ``ring_clk``.
+* the C staging registers keep the last value that landed before the reset
+  (unknown after power-up). An element that reads before a C beat of its own
+  product has landed uses that value.
 
 Ring reset
 ~~~~~~~~~~
@@ -240,10 +251,12 @@ Ring reset
 If ``ring_rst_n`` rises between rising edges R0 and R1 of ``ring_clk``, the
 first flit taken is the one at ``ring_in`` at edge R3. Flits in the ring node
 are lost. ``ring_out_valid`` is 0 from the first rising edge of ``ring_clk``
-after ``ring_rst_n`` falls until a flit taken after the reset leaves. The ring's ``CONFIG`` returns to 0x0003, and once any transfer in
-progress has finished the ring sends that value to the core, which loads it at
-its next product boundary. A transfer that the reset interrupted may or may
-not take effect before that, so the core ends with the reset value either way.
+after ``ring_rst_n`` falls (the flit at ``ring_out`` when ``ring_rst_n`` falls
+stays there until that edge) until a flit taken after the reset leaves. The
+ring's ``CONFIG`` returns to 0x0003, and once any transfer in progress has
+finished the ring sends that value to the core, which loads it at its next
+product boundary. A transfer that the reset interrupted may or may not take
+effect before that, so the core ends with the reset value either way.
 Operand traffic continues throughout with the active configuration.
 
 Reset in test mode
@@ -251,11 +264,13 @@ Reset in test mode
 
 ``test_mode`` is static, and may change only while both resets are low. At 1
 the pin resets reach the core and the ring node without their synchronizers,
-so each domain leaves reset at the edge of its pin. If ``rst_n`` rises between
-E0 and E1, the first beat that the core takes is the one at E17, two edges
-earlier than at ``test_mode`` 0. If ``ring_rst_n`` rises between R0 and R1,
-the first flit taken is the one at R1. The products, the D beats and the
-ring's accesses that follow are those of the sections above.
+so each domain leaves reset at the edge of its pin. A reset then acts only at
+rising edges of its clock, so it must stay low across at least one of them.
+If ``rst_n`` rises between E0 and E1, the first beat that the core takes is
+the one at E17, two edges earlier than at ``test_mode`` 0. If ``ring_rst_n``
+rises between R0 and R1, the first flit taken is the one at R1. The products,
+the D beats and the ring's accesses that follow are those of the sections
+above.
 
 Configuration ring
 ------------------
@@ -281,11 +296,12 @@ value after the access.
 =========  ========  ======  ========  ======================================================
 address    name      access  reset     fields
 =========  ========  ======  ========  ======================================================
-0x00       ``ID``    R       0x4D58    identification
+0x00       ``ID``    R       0x4D58    identification; writes ignored
 0x01       CONFIG    R/W     0x0003    [0] broadcast enable, [1] permutation enable,
                                        [2] format override, [3] A format, [4] B format;
                                        [15:5] read 0
-0x02       STATUS    R       0x0000    [0] transfer pending, [1] last write dropped
+0x02       STATUS    R       0x0000    [0] transfer pending, [1] last write dropped;
+                                       writes ignored
 other                R       0x0000    writes ignored
 =========  ========  ======  ========  ======================================================
 
@@ -300,14 +316,16 @@ Where requests meet
 =====================================================  =============================================================
 case                                                   outcome
 =====================================================  =============================================================
-CONFIG write while products run                        The core loads the word when no product is in progress or in
-                                                       the cycle of a product's last beat, so each product uses one
-                                                       configuration, old or new, for all its beats. Which one a
-                                                       product started during the transfer gets is free. A product
-                                                       whose cycle T comes after STATUS[0] reads 0 uses the new one.
-CONFIG write while STATUS[0] is 1                      Dropped. STATUS[1] is set and stays set until a write is taken.
-                                                       The response carries the ring's held word, not the write data,
-                                                       so the master sees the refusal in the response as well.
+CONFIG write while products run                        The core loads the word when no product is in progress, or
+                                                       from the cycle of a product's last beat to its last cycle, so
+                                                       each product uses one configuration, old or new, for all its
+                                                       beats. Which one a product started during the transfer gets
+                                                       is free. A product whose cycle T comes after STATUS[0] reads 0
+                                                       uses the new one.
+CONFIG write while STATUS[0] is 1                      Dropped. STATUS[1] is set and stays set until a CONFIG write
+                                                       is taken. The response carries the ring's held word, not the
+                                                       write data, so the master sees the refusal in the response as
+                                                       well.
 CONFIG writes on consecutive ``ring_clk`` cycles       The first is taken, and the second is dropped as above, since
                                                        STATUS[0] is 1 from the first write on. The held word never
                                                        changes while a transfer is pending.
@@ -318,8 +336,14 @@ STATUS[0]                                              1 from the write until th
                                                        rising edge of ``ring_clk`` after ``rst_n`` falls until the
                                                        acknowledge of the core's reload after its reset has come back
                                                        and been released. Before that fourth edge it may read either
-                                                       value. Once STATUS[0] reads 0 at or after that edge, the core's
-                                                       active configuration is the ring's ``CONFIG``.
+                                                       value. A transfer pending at the fall can serve as that reload
+                                                       and end before the fourth edge, and STATUS[0] is then 0 from
+                                                       its end. Once STATUS[0] reads 0 at or after that edge, the
+                                                       core's active configuration is the ring's ``CONFIG``. With no
+                                                       reset, STATUS[0] reads 0 at most 8 ``ring_clk`` cycles and 4
+                                                       ``clk`` cycles after the write's edge, plus the core's wait for a
+                                                       product boundary, which is at most 62 ``clk`` cycles (31 at
+                                                       depth 4).
 Core reset during a CONFIG transfer                    The transfer completes, and the core loads the ring's
                                                        ``CONFIG`` after its reset. No write is lost, whatever the
                                                        reset's length or the handshake's phase.
@@ -329,7 +353,8 @@ Ring reset during a CONFIG transfer                    The ring's ``CONFIG`` ret
 Product at E19 after a core reset, ring's ``CONFIG``   Uses the reset value or the ring's value for all its beats.
 not the reset value                                    Which one is free (see Core reset).
 Operand or C beat in the cycles of a core reset        Ignored (see Core reset).
-C beats of the next product during the current one     Taken. They land in staging registers only inside their bounds.
+C beats of the next product during the current one     Taken. Inside their bounds they land after the current
+                                                       product's last read.
 ``a_valid`` between beat cycles at depth 2             Ignored with its data.
 ``a_valid`` inside a product                           Part of the product, never a new product.
 Ring flit during a ring reset                          Ignored.

@@ -225,7 +225,7 @@ run                                           result
 ``mxu_tile`` release run (``-j 7``)           ``SIGNOFF PASS mxu_tile: 29 passed``
 ``mxu_eco1`` whole run (``-j 8 --record``)    ``SIGNOFF PASS mxu_eco1: 32 passed; not applicable: antenna, record``
 ``mxu_eco1`` release run (``-j 7``)           ``SIGNOFF PASS mxu_eco1: 33 passed; not applicable: antenna``
-own checks, second whole run's netlists      every check passes
+own checks, second whole run's netlists       every check passes
 ``make handoff``                              ``handoff check: PASS (0 faults, 171 s)``, 22 files
 ``make ci``, clean clone, empty home folder   passed in 1,285 s
 ============================================  ==========================================
