@@ -18,6 +18,7 @@ TIMING_TOP_DEF ?= $(SIGNED_TOP)/final.def
 TIMING_LEF ?= $(ASAP7_LEFS) $(TILE_LEF)
 
 FLAT_INPUTS = --top-netlist $(TIMING_TOP_NETLIST) --tile-netlist $(TIMING_TILE_NETLIST) --sdc $(TOP_FUNC_SDC)
+FLAT_TIMING_JOBS ?= 4
 
 .PHONY: flat-timing tile-instances block-clock block-clock-ff timing-checks
 
@@ -25,12 +26,13 @@ timing-checks: flat-timing tile-instances block-clock block-clock-ff
 
 # FLAT AGAINST MODELS
 flat-timing:
-	@PNR="$(PNR)" $(PYTHON) checks/flat_timing.py $(FLAT_INPUTS) \
+	@PNR="$(PNR)" $(PYTHON) checks/flat_timing.py --top-netlist $(TIMING_TOP_NETLIST) \
+	  --tile-netlist $(TIMING_TILE_NETLIST) --sdc-func $(TOP_FUNC_SDC) --sdc-shift $(TOP_SHIFT_SDC) \
 	  --liberty-ss $(ASAP7_SS_LIBS) --liberty-ff $(ASAP7_FF_LIBS) \
 	  --tile-liberty-ss $(TILE_LIBERTY) --tile-liberty-ff $(TILE_LIBERTY_FF) \
 	  --top-spef-ss $(TIMING_TOP_SPEF_SS) --top-spef-ff $(TIMING_TOP_SPEF_FF) \
 	  --tile-spef-ss $(TIMING_TILE_SPEF_SS) --tile-spef-ff $(TIMING_TILE_SPEF_FF) \
-	  --work $(TIMING_BUILD)/flat_timing
+	  --jobs $(FLAT_TIMING_JOBS) --work $(TIMING_BUILD)/flat_timing
 
 # TILE INSTANCES
 tile-instances:

@@ -12,7 +12,7 @@ def require_files(paths):
             raise RuntimeError(f"missing file {path}")
 
 
-def run(script, settings, log_path):
+def run(script, settings, log_path, time_limit=TIME_LIMIT_S):
     """Runs one timer session on a Tcl script, with its inputs in the environment."""
     timer = shlex.split(os.environ.get("PNR", ""))
     if not timer:
@@ -21,7 +21,7 @@ def run(script, settings, log_path):
     environment.update(settings)
     with open(log_path, "w") as log:
         finished = subprocess.run(timer + [script], env=environment, stdout=log, stderr=subprocess.STDOUT,
-                                  timeout=TIME_LIMIT_S)
+                                  timeout=time_limit)
     if finished.returncode != 0:
         tail = Path(log_path).read_text(errors="replace").splitlines()[-5:]
         raise RuntimeError(f"{script} ended with status {finished.returncode} (see {log_path}): " + " | ".join(tail))

@@ -10,6 +10,7 @@ PYTHON ?= python3
 TOP_BUILD = build/mxu
 TOP_SOURCES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/mxu.json'))['files']))")
 TOP_FUNC_SDC = constraints/mxu_func.sdc
+TOP_SHIFT_SDC = constraints/mxu_shift.sdc
 TOP_SEED ?= 1
 
 # The tile is a black box in synthesis and a fixed macro in layout, described by the views of the routed tile.
