@@ -405,16 +405,27 @@ after setup uncertainty, so 18 ps are left for the channel wire, which takes
 under 10 ps. The minimum budgets are 0, so hop hold is repaired inside the
 capturing tile.
 
-======================================================  ===========  ===
-figure                                                  value        run
-======================================================  ===========  ===
-tile's worst setup slack at SS, hold slack at FF (ps)   +30.4, +9.4  T
-boundary paths, flat slack less model slack, SS setup   +2.3 ps      C
-boundary paths, flat slack less model slack, FF hold    +1.0 ps      C
-paths compared at each corner                           4,760        C
-======================================================  ===========  ===
+The tile's worst setup slack is +30.4 ps at SS and its worst hold slack +9.4
+ps at FF (run T). Flat timing of the block was compared with timing on these
+models in both modes at SS and FF, for setup and hold, on 4,792 boundary
+paths each: every tile input on its worst path and every path from a tile
+output to a register or port of the top, 32 of them between the tiles' scan
+pins and the block's scan ports (run G). Both views count the port budgets
+from the same register, the one nearest the mean clock arrival of the top's
+own registers. The limit on the difference is 10 ps.
 
-The limit on the difference between flat and model timing is 10 ps.
+======  ======  =====  ============================  ======================
+mode    corner  check  flat less model slack (ps)    worst flat slack (ps)
+======  ======  =====  ============================  ======================
+func    SS      setup  -0.0 to +2.3                  +47.4
+func    SS      hold   -1.3 to +0.3                  +91.6
+func    FF      setup  -0.5 to +1.3                  +226.5
+func    FF      hold   -0.4 to +1.0                  +22.1
+shift   SS      setup  -0.0 to +2.3                  +5603.0
+shift   SS      hold   -1.3 to +0.3                  +91.6
+shift   FF      setup  -0.5 to +1.3                  +5782.1
+shift   FF      hold   -0.4 to +1.0                  +22.1
+======  ======  =====  ============================  ======================
 
 Supply
 ~~~~~~
@@ -505,7 +516,9 @@ What the sign-off runs checked on these views:
   and DRC (runs B and T).
 * The tile's LEF and Liberty models were held against the LEF that the block
   was built with, with no difference (run B).
-* The tile models were compared with flat timing at SS and FF (run C).
+* The tile models were compared with flat timing at SS and FF, for setup
+  and hold in both modes, with the paths to and from the block's ports
+  (run G).
 * The ports of each level agree in the LEF, the netlist and the three Liberty
   files, every Liberty file is read without a warning, and the block's
   abstract leaves the notch free (run H).
@@ -535,7 +548,8 @@ What was not checked:
 * The block's models were compared with the routed block at SS and FF only,
   on 4,588 port figures a corner, all within 1.6 ps (run H). Neither level's
   TT model has been compared with anything, and the tile's models were
-  compared with flat timing at their boundary paths, not port by port.
+  compared with flat timing at their boundary paths, not port by port, each
+  tile input on its worst path only.
 * No sign-off run reads the hand-off folder itself. It is tied to the runs by
   the manifest's checksums (run H).
 * The mutation runs leave four survivors at the block (2 and 29 in all
@@ -580,9 +594,16 @@ Runs
      - the project's own checks on the final DEFs, netlists and parasitics
        of B and T, as ``make signoff`` runs them after the sign-off runs
        (floorplan with the edge clearance rule, scan shift, reset X, tile
-       latency, flat timing, tile instances, block clock at SS and FF)
+       latency, flat timing of setup at SS and hold at FF in ``func``, tile
+       instances, block clock at SS and FF)
      - c12e1b1
      - every check passes
+   * - G
+     - the flat timing check on the netlists and parasitics of timing-only
+       sign-off runs of both levels, on a rebuild of commit ``be586ec``
+       whose final DEF and GDS equal those of T and B
+     - f76943e
+     - ``flat timing: PASS``, 38,336 paths, worst +2.3 ps
    * - H
      - ``make handoff`` on the release build: the views, the hand-off check
        and the manifest

@@ -47,6 +47,10 @@ run  level, depth             stage    WNS               TNS    hold       overf
 37   top ECO, release 1.1     signoff  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``13-edge-clearance-eco.rst``
 38   top ECO, release 1.1     release  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``13-edge-clearance-eco.rst``
 39   tile seeds 18-23, 33-38  drc      n/a               n/a    n/a        n/a       0    n/a         ``13-edge-clearance-eco.rst``
+40   tile, 1.1 rebuild        timing   +30.4 (s)         0      +9.4 (s)   0         0    4554        ``14-flat-timing-scope.rst``
+41   top ECO, 1.1 rebuild     timing   +54.7 (s)         0      +11.4 (s)  0         0    3606        ``14-flat-timing-scope.rst``
+42   both, flat timing scope  check    n/a               n/a    n/a        n/a       n/a  n/a         ``14-flat-timing-scope.rst``
+43   tile, 1.1 rebuild        signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``14-flat-timing-scope.rst``
 ===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
 
 Run 14 failed in its faults check (the tile's hop pin fault needed the top's
@@ -63,6 +67,11 @@ is the metal-only ECO, and run 34 the partial sign-off runs of its layout in
 the working build (frozen, goals, faults and 25 more checks; power and drop
 need the tile's whole run). Runs 35 to 38 are the build of release 1.1 and
 end in ``SIGNOFF PASS``, and run 39 holds twelve more DRC draws of the tile.
+Runs 40 and 41 are the timing checks alone (``--only timing``) on a rebuild
+of commit ``be586ec`` whose layouts equal release 1.1's, and run 42 is the
+flat timing check of commit ``f76943e`` on their netlists and parasitics.
+Run 43 is the tile's whole run on that rebuild, which ends in ``SIGNOFF
+PASS``.
 
 (e): synthesis's own estimate with ideal clocks. (s): figure from a sign-off run on the routed layout, partial (slack,
 electrical, clocks, placement, routing) or whole. The top's area is its own
