@@ -75,7 +75,7 @@ ci-bench:
 	$(MAKE) -j 1 bench BENCH_CORES=4
 
 ci-flow:
-	$(MAKE) -j 1 model-test reset-xcheck early tile-equiv
+	$(MAKE) -j 1 model-test reset-xcheck tile-power early tile-equiv
 	$(MAKE) -j 1 floorplan-check-placed $(CI_TILE)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole runs. A whole run and a release run side by side
@@ -95,7 +95,7 @@ signoff-top: eco1
 signoff-top-start: top-final
 	$(SIGNOFF) run signoff/mxu.toml $(SIGNOFF_FLAGS)
 
-signoff: signoff-tile signoff-top floorplan-check scan-shift reset-xcheck tile-latency timing-checks
+signoff: signoff-tile signoff-top floorplan-check scan-shift reset-xcheck tile-latency timing-checks tile-power
 
 # RELEASE
 # The release bars on the build that the whole runs signed off. The top's levels check reads the tile's whole run.

@@ -8,7 +8,7 @@ CHECK_PYTHON = $(OPENROAD) -python -no_splash -exit
 PYTHON ?= python3
 CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: floorplan-check floorplan-check-placed floorplan-check-tile scan-shift reset-xcheck
+.PHONY: floorplan-check floorplan-check-placed floorplan-check-tile scan-shift reset-xcheck tile-power
 
 # FLOORPLAN
 # Both levels are checked even when the first fails, so that one run lists every fault. The tile's check
@@ -75,3 +75,8 @@ scan-shift: $(SCAN_NETLISTS)/mxu_tile.v $(SCAN_NETLISTS)/mxu.v checks/scan_shift
 reset-xcheck: $(TOP_SOURCES) checks/reset_xcheck.py checks/reset_xcheck_tb.sv
 	@SIM_RUN="$(SIM_RUN)" $(PYTHON) checks/reset_xcheck.py --rtl $(TOP_SOURCES) \
 	  --models $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v --work $(CHECKS_BUILD)/reset_xcheck
+
+# TILE POWER
+# The block's configuration carries a copy of the tile's recorded power, which only this check holds to the record.
+tile-power:
+	@$(PYTHON) checks/tile_power.py --config signoff/mxu_eco1.toml --record runs/signoff.csv
