@@ -105,7 +105,16 @@ at setup and now at hold as well, in both modes at SS (``flat timing: FAIL
     FAULT hold in func at SS: u_tile_1_3/a_in_data[5] differs by -14.2 ps (flat 182.5, model 196.7)
 
 The tile's whole run on the same rebuild ends in ``SIGNOFF PASS mxu_tile: 30
-passed``, so the tile report that the check reads is a whole run's.
+passed``. The block's release run (``make release-top``), started at commit
+``f76943e`` on that rebuild, plants the fault in its own copy of the build,
+and the check caught it there::
+
+    tile_arc: the command exited with 2 and printed 'differs by'
+    SIGNOFF PASS mxu_eco1: 33 passed; not applicable: antenna
+
+The later commits change documents and add the tile power check, which the
+run does not read. ``make ci`` passed on a clean clone of ``30071d5`` with an
+empty home folder, in 843 s.
 
 What this does not cover
 ------------------------
