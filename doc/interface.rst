@@ -241,9 +241,11 @@ the reset:
   value, and the same one for all of its beats. Which of the two it gets is
   free, because it depends on the length of the reset and on the phase of
   ``ring_clk``.
-* the C staging registers keep the last value that landed before the reset
-  (unknown after power-up). An element that reads before a C beat of its own
-  product has landed uses that value.
+* the C staging registers are not reset (unknown after power-up). Of the C
+  beats taken before ``rst_n`` falls, the one taken at the last rising edge of
+  ``clk`` before the fall is lost, and every earlier one still lands, up to
+  nine cycles after the fall. An element that reads before a C beat of its own
+  product has landed uses the last C beat that landed.
 
 Ring reset
 ~~~~~~~~~~
