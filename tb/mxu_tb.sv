@@ -60,6 +60,14 @@ module mxu_tb;
   localparam int PAIR_POINTS = 6;
   localparam int PAIR_OFFSETS [PAIR_POINTS] = '{2, 14, 26, 38, 50, 58};
 
+  // Cycles from a product's beat 0 to the CONFIG writes that are followed by a STATUS read on every ring
+  // cycle. The write is taken one or two ring cycles later, so the first points reach the core just as
+  // the product starts and wait the longest. Two more writes follow once the traffic has stopped.
+  localparam int STREAM_POINTS = 6;
+  localparam int STREAM_OFFSETS [STREAM_POINTS] = '{-12, -9, -6, 8, 30, 46};
+  localparam int STREAM_IDLE_POINTS = 2;
+  localparam int STREAM_READS = 24;
+
   // SPECIAL VALUES
   localparam logic [31:0] NAN_A = 32'h7f7f_7f7f;   // E4M3 NaN in every byte
   localparam logic [31:0] ONE_B = 32'h3838_3838;   // E4M3 1.0 in every byte
@@ -72,7 +80,7 @@ module mxu_tb;
   localparam int MAX_SLOTS = 256;
   localparam int MAX_EPOCHS = 128;
   localparam int RING_EDGES = 2048;
-  localparam int RING_SLOTS = 8;
+  localparam int RING_SLOTS = 32;
   localparam int MESSAGE_LIMIT = 40;
   localparam int NONE = -1;
   localparam int NEVER = 32'h3fff_ffff;
@@ -198,6 +206,18 @@ module mxu_tb;
   int core_fall_edge = NEVER;       // first clk edge after rst_n falls
   int core_fall_ring_edge = NEVER;  // ring_clk edges before rst_n falls
   int reload_seen_fall = NEVER;     // core_fall_ring_edge of the last reset after which STATUS[0] read 0
+
+  // CONFIG transfer bound
+  real core_edge_time [MAX_EDGES];
+  real ring_edge_time [RING_EDGES];
+  bit bound_quiet = 1'b0;            // STATUS[0] has read 0 since the last reset
+  int bound_reset_ring_edge = 0;     // ring edge count at the last change of rst_n or ring_rst_n
+  int bound_write_edge = NONE;       // ring edge of the last CONFIG write taken while quiet
+  int bound_transfers = 0;
+  int bound_reads = 0;
+  real bound_share = 0.0;            // largest time to the first read of 0, as a share of its bound
+  real bound_share_ns = 0.0;
+  real bound_share_limit_ns = 0.0;
 
   // CONFIG bookkeeping of the reset runs
   logic [15:0] ring_value = CONFIG_RESET;
@@ -502,6 +522,8 @@ module mxu_tb;
       #(low_ns);
       clk = 1'b1;
       edge_count++;
+      if (edge_count < MAX_EDGES)
+        core_edge_time[edge_count] = $realtime;
       #(high_ns);
       clk = 1'b0;
     end
@@ -512,6 +534,8 @@ module mxu_tb;
     forever begin
       ring_clk = 1'b1;
       ring_edge_count++;
+      if (ring_edge_count < RING_EDGES)
+        ring_edge_time[ring_edge_count] = $realtime;
       #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
       #(ring_period_ns / 2.0);
@@ -780,6 +804,82 @@ module mxu_tb;
                        ring_expect[i], ring_mask[i], ring_rx[i]));
   endtask
 
+  // CONFIG TRANSFER BOUND
+  // With no reset since STATUS[0] last read 0, STATUS[0] must read 0 at most 8 ring_clk cycles and 4 clk
+  // cycles after the edge of a CONFIG write, plus the core's wait for a product boundary.
+  localparam int BOUND_RING_CYCLES = 8;
+  localparam int BOUND_CORE_CYCLES = 4;
+
+  // The request reaches the core's load logic at the third clk edge after the write at the earliest, and a
+  // product that has started by then holds the load until the edge after its last beat.
+  function automatic int bound_wait(int write_edge);
+    int arrival;
+    int load;
+    int longest;
+    arrival = 1;
+    while (arrival < edge_count && core_edge_time[arrival] <= ring_edge_time[write_edge])
+      arrival++;
+    arrival += 2;
+    longest = 0;
+    for (int slot = 0; slot < product_count; slot++) begin
+      load = product_start[slot] + BEAT_STEP * (BEATS - 1) + 1;
+      if (product_start[slot] <= arrival && load - arrival > longest)
+        longest = load - arrival;
+    end
+    return longest;
+  endfunction
+
+  function automatic real bound_ns(int write_edge);
+    return BOUND_RING_CYCLES * ring_period_ns + (BOUND_CORE_CYCLES + bound_wait(write_edge)) * period_ns;
+  endfunction
+
+  // A write whose response carries another word was dropped, and the pending transfer keeps its own edge.
+  function automatic void check_config_bound(logic [31:0] sent, logic [31:0] seen, int at);
+    real since_ns;
+    real limit_ns;
+    if (sent[30:24] != 7'd0 || at >= RING_EDGES)
+      return;
+    if (sent[31] && sent[23:16] == CONFIG_ADDRESS) begin
+      if (bound_quiet && seen[CONFIG_BITS-1:0] === sent[CONFIG_BITS-1:0])
+        bound_write_edge = at;
+      return;
+    end
+    if (sent[31] || sent[23:16] != STATUS_ADDRESS)
+      return;
+    if (!bound_quiet) begin
+      if (seen[0] === 1'b0 && rst_n === 1'b1 && ring_rst_n === 1'b1 && at >= bound_reset_ring_edge + 4)
+        bound_quiet = 1'b1;
+      return;
+    end
+    if (bound_write_edge == NONE)
+      return;
+    bound_reads++;
+    since_ns = ring_edge_time[at] - ring_edge_time[bound_write_edge];
+    limit_ns = bound_ns(bound_write_edge);
+    if (seen[0] === 1'b0) begin
+      bound_transfers++;
+      if (since_ns / limit_ns > bound_share) begin
+        bound_share = since_ns / limit_ns;
+        bound_share_ns = since_ns;
+        bound_share_limit_ns = limit_ns;
+      end
+      bound_write_edge = NONE;
+    end else if (since_ns >= limit_ns + 0.001) begin
+      fail($sformatf("CONFIG write at ring edge %0d: STATUS[0] still reads 1 at ring edge %0d, %0.3f ns later, bound %0.3f ns",
+                     bound_write_edge, at, since_ns, limit_ns));
+      bound_write_edge = NONE;
+    end
+  endfunction
+
+  task automatic reset_bound_watch();
+    forever begin
+      @(rst_n or ring_rst_n);
+      bound_quiet = 1'b0;
+      bound_write_edge = NONE;
+      bound_reset_ring_edge = ring_edge_count;
+    end
+  endtask
+
   task automatic ring_monitor();
     int at;
     int index;
@@ -795,8 +895,10 @@ module mxu_tb;
       end else if (index != NONE) begin
         if (ring_out_valid !== 1'b1)
           fail($sformatf("no response to ring flit %08h at ring edge %0d", ring_tx[index], at));
-        else
+        else begin
           ring_rx[index] = ring_out_data;
+          check_config_bound(ring_tx[index], ring_out_data, at - 1);
+        end
       end else if (ring_out_valid !== 1'b0 || ring_out_data !== '0) begin
         fail($sformatf("unexpected ring output %0b %08h at ring edge %0d", ring_out_valid, ring_out_data, at));
       end
@@ -1343,10 +1445,40 @@ module mxu_tb;
         wait_config_taken(1'b0, stamp);
         settle_epoch(stamp);
         wait_core_edges(PRODUCT_CYCLES + DEFAULT_LEAD);
-        traffic_stop = 1'b1;
+
+        // A CONFIG write and then a STATUS read on each ring cycle, so that the transfer's bound is judged
+        // at every edge
+        switch_traffic(phase_cases[0], phase_size[0]);
+        for (int point = 0; point < STREAM_POINTS + STREAM_IDLE_POINTS; point++) begin
+          value = (point % 2 == 0) ? phase_value[0] : CONFIG_RESET;
+          if (point < STREAM_POINTS) begin
+            start = traffic_start_after(edge_count + 16);
+            wait_edge(start + STREAM_OFFSETS[point]);
+          end else if (point == STREAM_POINTS) begin
+            traffic_stop = 1'b1;
+            wait_core_edges(PRODUCT_CYCLES + DEFAULT_LEAD + 8);
+          end
+          ring_put(0, flit(1'b1, 0, CONFIG_ADDRESS, value), flit(1'b1, 127, CONFIG_ADDRESS, value));
+          for (int read = 1; read <= STREAM_READS; read++)
+            ring_put(read, flit(1'b0, 0, STATUS_ADDRESS, 16'h0), flit(1'b0, 127, STATUS_ADDRESS, 16'h0),
+                     32'hffff_fffe);
+          fork
+            ring_burst(STREAM_READS + 1, "CONFIG write and STATUS on each cycle");
+            begin
+              repeat (2) @(posedge ring_clk);
+              add_epoch(value, edge_count);
+            end
+          join
+          wait_config_taken(1'b0, stamp);
+          settle_epoch(stamp);
+          ring_expect_value(1'b0, CONFIG_ADDRESS, 16'h0, value, "read CONFIG after the stream");
+        end
       end
     join
     finish_products();
+    if (bound_transfers < STREAM_POINTS + STREAM_IDLE_POINTS)
+      fail($sformatf("bench: the CONFIG bound judged %0d transfers, fewer than the %0d written on each cycle",
+                     bound_transfers, STREAM_POINTS + STREAM_IDLE_POINTS));
   endtask
 
   // CONFIG TRANSFER AGAINST RESETS
@@ -1855,6 +1987,8 @@ module mxu_tb;
   endtask
 
   task automatic finish_run();
+    $display("CONFIG bound: %0d transfers, %0d STATUS reads judged, latest first read of 0 at %0.3f ns of a %0.3f ns bound",
+             bound_transfers, bound_reads, bound_share_ns, bound_share_limit_ns);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1891,6 +2025,7 @@ module mxu_tb;
       ring_monitor();
       ring_startup();
       reset_watch();
+      reset_bound_watch();
       watchdog();
     join_none
 
