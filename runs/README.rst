@@ -52,6 +52,8 @@ run  level, depth             stage    WNS               TNS    hold       overf
 42   both, flat timing scope  check    n/a               n/a    n/a        n/a       n/a  n/a         ``14-flat-timing-scope.rst``
 43   tile, 1.1 rebuild        signoff  +30.4 (s)         0      +9.4 (s)   0         0    4554        ``14-flat-timing-scope.rst``
 44   top ECO, 1.1 rebuild     release  +54.7 (s)         0      +11.4 (s)  0         0    3606        ``14-flat-timing-scope.rst``
+45   top ECO, bound in bench  bench    n/a               n/a    n/a        n/a       n/a  n/a         ``15-config-bound.rst``
+46   tile, bound in bench     bench    n/a               n/a    n/a        n/a       n/a  n/a         ``15-config-bound.rst``
 ===  =======================  =======  ================  =====  =========  ========  ===  ==========  ==========================
 
 Run 14 failed in its faults check (the tile's hop pin fault needed the top's
@@ -72,7 +74,10 @@ Runs 40 and 41 are the timing checks alone (``--only timing``) on a rebuild
 of commit ``be586ec`` whose layouts equal release 1.1's, and run 42 is the
 flat timing check of commit ``f76943e`` on their netlists and parasitics.
 Run 43 is the tile's whole run on that rebuild and run 44 the block's
-release run, and both end in ``SIGNOFF PASS``.
+release run, and both end in ``SIGNOFF PASS``. Runs 45 and 46 are the
+bench, coverage, gate-level and mutation checks alone on the bench of commit
+``cef1e06``, which asserts the CONFIG transfer bound, on a rebuild whose
+layouts equal release 1.1's; every check that ran passed.
 
 (e): synthesis's own estimate with ideal clocks. (s): figure from a sign-off run on the routed layout, partial (slack,
 electrical, clocks, placement, routing) or whole. The top's area is its own
