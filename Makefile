@@ -64,7 +64,8 @@ early: tile-ci
 	signoff run signoff/mxu.toml --early $(TOP_BUILD)/3_place.def --out build/signoff/early_top
 
 # CI runs in three lanes side by side, since the mutation run alone takes most of its time. The bench and the
-# flow lanes take few cores, and each lane runs its own steps one after another.
+# flow lanes take few cores, and each lane runs its own steps one after another. The bench lane ends with the
+# arithmetic run at depth 4, the only run that builds the design at depth 4.
 ci:
 	$(MAKE) -j 3 --output-sync=recurse ci-mutants ci-bench ci-flow
 
@@ -72,7 +73,7 @@ ci:
 ci-mutants: mutants
 
 ci-bench:
-	$(MAKE) -j 1 bench BENCH_CORES=4
+	$(MAKE) -j 1 bench sim-depth4 BENCH_CORES=4
 
 ci-flow:
 	$(MAKE) -j 1 model-test reset-xcheck tile-power early tile-equiv
